@@ -85,11 +85,17 @@ dict for {clock numbers} $scan_chain_clocks {
     set order [lmap flop [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $flop 2}]
 
     # A chain must not end on a synchronizer's first stage, whose output
-    # would then reach a port as well as the second stage.
-    set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [first_stage [lindex $order $last]]} {
-      set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order [expr {$last - 1}]]]
-      incr last -1
+    # would then reach a port as well as the second stage. The nearest flop
+    # that is not one moves to the end; synchronizer bits sit side by side,
+    # so the last few may all be first stages.
+    if {[first_stage [lindex $order end]]} {
+      set index [llength $order]
+      while {[incr index -1] >= 0 && [first_stage [lindex $order $index]]} {}
+      if {$index < 0} {
+        error "Chain $number holds only synchronizer first stages"
+      }
+      set flop [lindex $order $index]
+      set order [linsert [lreplace $order $index $index] end $flop]
     }
     if {[first_stage [lindex $order end]]} {
       error "Chain $number ends on a synchronizer's first stage"

@@ -18,7 +18,9 @@ if {$scan_enable eq "NULL"} {
   error "scan_en drives no net"
 }
 
-set tie [odb::dbInst_create $block [$db findMaster $tie_low_cell] scan_tie_low]
+# The cell and its net get distinct names, so that a netlist written between
+# this stage and the chains reads back.
+set tie [odb::dbInst_create $block [$db findMaster $tie_low_cell] scan_tie_low_cell]
 set tie_net [odb::dbNet_create $block scan_tie_low]
 [$tie findITerm L] connect $tie_net
 
