@@ -202,7 +202,7 @@ clock_tree_synthesis -clk_nets $tree_nets \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -apply_ndr none
 
-# SRAM clock pins on the nearest leaf of their region's tree
+# SRAM clock pins on leaf buffers of their own
 proc tree_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -239,9 +239,22 @@ foreach entry $sram_clocks {
       set best [list $leaf $distance]
     }
   }
-  $iterm connect [lindex $best 0]
-  puts [format "SRAM clock %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [[lindex $best 0] getName] [um [lindex $best 1]]]
+  lassign $best leaf distance
+
+  # Each SRAM gets a leaf buffer of its own beside its clock pins, fed from
+  # the level above the nearest leaf, so that its clock keeps the leaves'
+  # depth. Hung on a shared leaf, its large pins and their wire slowed that
+  # leaf's edge for the flops on it too.
+  set leaf_input [[[driver_of $leaf] getInst] findITerm A]
+  set sram_name [[$iterm getInst] getName]
+  set leaf_buffer_name [string map {. _} $sram_name]_clock_buffer
+  set own [$block findNet ${leaf_buffer_name}_out]
+  if {$own eq "NULL"} {
+    set own [add_buffer $leaf_buffer_name $clock_buffer_cell [um $pin_x] [um $pin_y] [$leaf_input getNet] ${leaf_buffer_name}_out]
+  }
+  $iterm connect $own
+  puts [format "SRAM clock %s/%s on its own leaf buffer, fed from %s, whose nearest leaf was %.1f um away" $sram_name \
+    [[$iterm getMTerm] getName] [[$leaf_input getNet] getName] [um $distance]]
 }
 
 # Ungated branch padding
@@ -293,9 +306,66 @@ foreach region {ingress sched txframe rxreturn} {
     set pads [expr {1 + max(0, $more)}]
     estimate_parasitics -placement
     set free_time [mean_arrival $free]
+    while {$gated_time - $free_time > $pad_tolerance_ps && $pads < $max_pads} {
+      add_pad $region $free_buffer
+      incr pads
+      estimate_parasitics -placement
+      set free_time [mean_arrival $free]
+    }
   }
   puts [format "Ungated branch %s: %d pad buffers, mean clock %.1f ps against %.1f ps behind the gate" \
     $region $pads $free_time $gated_time]
+}
+
+# Region balance
+# The regions' trees differ in depth, so the earlier regions get pad buffers
+# ahead of their tap buffer, which delays their gated and ungated branches
+# alike, until their mean arrival is within the tolerance of the latest one.
+proc add_tap_pad {region} {
+  global block pad_buffer_cell
+  set count 1
+  while {[$block findInst clk_core_${region}_tap_pad_$count] ne "NULL"} { incr count }
+  set tap_buffer [$block findInst clk_core_${region}_tap_buffer]
+  set tap_input [$tap_buffer findITerm A]
+  set trunk_net [$tap_input getNet]
+  lassign [$tap_buffer getLocation] x y
+  set pad_net [add_buffer clk_core_${region}_tap_pad_$count $pad_buffer_cell [um $x] [um $y] $trunk_net clk_core_${region}_tap_pad_$count]
+  $tap_input disconnect
+  $tap_input connect $pad_net
+}
+
+proc region_arrival {region} {
+  global block
+  return [mean_arrival [[[$block findInst u_cg_${region}.u_icg] findITerm GCLK] getNet]]
+}
+
+estimate_parasitics -placement
+set region_times [dict create]
+foreach region {ingress sched txframe rxreturn} {
+  dict set region_times $region [region_arrival $region]
+}
+set latest [tcl::mathfunc::max {*}[dict values $region_times]]
+foreach region {ingress sched txframe rxreturn} {
+  set before [dict get $region_times $region]
+  set pads 0
+  if {$latest - $before > $pad_tolerance_ps} {
+    add_tap_pad $region
+    estimate_parasitics -placement
+    set step [expr {max(1.0, [region_arrival $region] - $before)}]
+    set more [expr {min($max_pads - 1, int(round(($latest - $before) / $step)) - 1)}]
+    for {set index 0} {$index < $more} {incr index} {
+      add_tap_pad $region
+    }
+    set pads [expr {1 + max(0, $more)}]
+    estimate_parasitics -placement
+    while {$latest - [region_arrival $region] > $pad_tolerance_ps && $pads < $max_pads} {
+      add_tap_pad $region
+      incr pads
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "Region %s: %d tap pad buffers, mean clock %.1f ps (was %.1f), latest region %.1f ps" \
+    $region $pads [region_arrival $region] $before $latest]
 }
 
 # Legalize the tree
