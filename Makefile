@@ -111,7 +111,8 @@ $(FLOW_BUILD)/8_cts.odb: $(STAMPS)/cts $(FLOW_BUILD)/7_chains.odb
 
 timing: $(FLOW_BUILD)/9_timing.odb
 $(FLOW_BUILD)/9_timing.odb: $(STAMPS)/timing $(FLOW_BUILD)/8_cts.odb
-	$(OPENROAD_RUN) -log $(FLOW_BUILD)/9_timing.log flow/timing.tcl > /dev/null
+	TIMING_MODE=func $(OPENROAD_RUN) -log $(FLOW_BUILD)/9_timing.func.log flow/timing.tcl > /dev/null
+	TIMING_MODE=shift $(OPENROAD_RUN) -log $(FLOW_BUILD)/9_timing.shift.log flow/timing.tcl > /dev/null
 
 groute: $(FLOW_BUILD)/10_groute.odb
 $(FLOW_BUILD)/10_groute.odb: $(STAMPS)/groute $(FLOW_BUILD)/9_timing.odb
@@ -157,6 +158,11 @@ clock-report: $(CLOCK_DB)
 	  grep -E "^(PASS|FAIL|CLOCK REPORT)|^ " $(FLOW_BUILD)/clock_report.$$corner.log; \
 	done; exit $$status
 
+# Feed points for signoff's [power] sources, printed as TOML
+.PHONY: feed-points
+feed-points: $(FLOW_BUILD)/4_pdn.odb
+	@FEED_DB=$< $(OPENROAD_RUN) scripts/feed_points.tcl 2>/dev/null | grep "^sources"
+
 # Checks on the placed database
 # FLOORPLAN_PENDING names check items that are known to fail for now: they are
 # still run and printed, and one that passes must be removed from the list.
@@ -168,7 +174,8 @@ flow-check: $(FLOW_BUILD)/6_place.odb
 	  grep -E "^(PASS|FAIL|FLOW CHECK)" $(FLOW_BUILD)/flow_check.$$mode.log | head -40; \
 	done; exit $$status
 
-floorplan-check: $(FLOW_BUILD)/6_place.odb $(FLOW_BUILD)/2_floorplan.odb
+FLOORPLAN_DB ?= $(FLOW_BUILD)/6_place.odb
+floorplan-check: $(FLOORPLAN_DB) $(FLOW_BUILD)/2_floorplan.odb
 	DB=$< START_DB=$(FLOW_BUILD)/2_floorplan.odb PENDING="$(FLOORPLAN_PENDING)" \
 	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/floorplan_check.log scripts/floorplan_check.tcl > /dev/null; \
 	  status=$$?; grep -E "^(PASS|FAIL|PENDING|FLOORPLAN CHECK)" $(FLOW_BUILD)/floorplan_check.log; exit $$status
@@ -220,5 +227,5 @@ signoff: gds
 	$(MAKE) scan-sim || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim || failed="$$failed reset-sim"; \
 	$(MAKE) cell-report DB=$(FLOW_BUILD)/final.odb || failed="$$failed cell-report"; \
-	$(MAKE) floorplan-check FLOORPLAN_PENDING= || failed="$$failed floorplan-check"; \
+	$(MAKE) floorplan-check FLOORPLAN_DB=$(FLOW_BUILD)/final.odb FLOORPLAN_PENDING= || failed="$$failed floorplan-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

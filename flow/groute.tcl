@@ -4,7 +4,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 read_db $out_dir/9_timing.odb
-read_kit_libs SS
+define_corners ss ff
+suppress_message STA 1212
+suppress_message STA 1111
+foreach lib [concat [cell_libs SS] $macro_libs] { read_liberty -corner ss $lib }
+foreach lib [concat [cell_libs FF] $macro_libs] { read_liberty -corner ff $lib }
 set ::clock_tree_built 1
 read_sdc $flow_root/constraints/elara_mc.func.sdc
 set_routing_rc
@@ -19,6 +23,10 @@ check_antennas
 
 estimate_parasitics -global_routing
 report_figures "Global route"
+foreach corner {ss ff} {
+  puts "Corner $corner:"
+  report_checks -scenes $corner -path_delay min_max -format summary
+}
 tee -file $out_dir/10_groute.timing.rpt {report_checks -path_delay min_max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}}
 
 checkpoint 10_groute

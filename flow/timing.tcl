@@ -1,26 +1,52 @@
-# Timing repair on the built clock trees, functional mode at SS
+# Timing repair on the built clock trees, at SS and FF: the functional mode
+# first (TIMING_MODE=func), then scan-path hold in the shift mode (TIMING_MODE=shift)
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-read_db $out_dir/8_cts.odb
-read_kit_libs SS
+set timing_mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
+if {$timing_mode eq "func"} {
+  read_db $out_dir/8_cts.odb
+} else {
+  read_db $out_dir/9_timing_func.odb
+}
+
+# Both corners in one mode
+# Corners, not scenes: the port budgets take their reference pins from the
+# SDC, which is read once, and every corner times them from its own arrival.
+define_corners ss ff
+suppress_message STA 1212
+suppress_message STA 1111
+foreach lib [concat [cell_libs SS] $macro_libs] { read_liberty -corner ss $lib }
+foreach lib [concat [cell_libs FF] $macro_libs] { read_liberty -corner ff $lib }
 set ::clock_tree_built 1
-read_sdc $flow_root/constraints/elara_mc.func.sdc
+read_sdc $flow_root/constraints/elara_mc.$timing_mode.sdc
 set_routing_rc
 set_dont_use $dont_use_cells
+
+proc report_corner_figures {} {
+  foreach corner {ss ff} {
+    puts "Corner $corner:"
+    report_checks -scenes $corner -path_delay min_max -format summary
+  }
+}
+
 estimate_parasitics -placement
 report_figures "After the tree"
+report_corner_figures
 
 # Electrical, setup and hold repair
-# Hold is repaired at SS with a margin. The FF corner and the shift mode are
-# timed after routing, because the port budgets need the mean clock arrival,
-# which the SDC measures only in a session with one corner and one mode.
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps
-report_figures "After setup repair"
+# The functional mode repairs all three at SS and FF. The shift mode, in a
+# session of its own on the result, repairs only the hold of the scan paths,
+# whose setup has the 10 ns period to spare.
+if {$timing_mode eq "func"} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin_ps
+  report_figures "After setup repair"
+}
 repair_timing -hold -hold_margin $hold_margin_ps
 report_figures "After hold repair"
+report_corner_figures
 
 detailed_placement
 optimize_mirroring
@@ -29,6 +55,11 @@ global_connect
 
 estimate_parasitics -placement
 report_figures "Placed"
-tee -file $out_dir/9_timing.timing.rpt {report_checks -path_delay min_max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}}
+report_corner_figures
+tee -file $out_dir/9_timing.$timing_mode.timing.rpt {report_checks -path_delay min_max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}}
 
-checkpoint 9_timing
+if {$timing_mode eq "func"} {
+  checkpoint 9_timing_func
+} else {
+  checkpoint 9_timing
+}
