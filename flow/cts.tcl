@@ -257,6 +257,60 @@ foreach entry $sram_clocks {
     [[$iterm getMTerm] getName] [[$leaf_input getNet] getName] [um $distance]]
 }
 
+# Leaf outliers
+# The clustering leaves a few registers far from their leaf buffer, and that
+# long wire slowed the whole leaf's edge (up to 117 ps at SS). Registers more
+# than the reach from their leaf driver move, in groups of neighbours, to a
+# buffer of their own beside them, fed from the level above the leaf.
+set leaf_reach 40.0
+set group_reach 30.0
+foreach root $tree_nets {
+  foreach leaf [tree_leaves [$block findNet $root]] {
+    set driver [driver_of $leaf]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set groups {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {[um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= $leaf_reach} continue
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] group_x group_y members
+        if {[um [expr {abs($x - $group_x) + abs($y - $group_y)}]] <= $group_reach} {
+          lappend members $iterm
+          lset groups $index [list $group_x $group_y $members]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+    set count 0
+    foreach group $groups {
+      lassign $group group_x group_y members
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set name [$leaf getName]_outlier_$count
+      set output [add_buffer ${name}_buffer $clock_buffer_cell [um [expr {$sum_x / [llength $members]}]] \
+        [um [expr {$sum_y / [llength $members]}]] [[[$driver getInst] findITerm A] getNet] $name]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      puts [format "Leaf %s: %d registers beyond %.0f um moved to %s" [$leaf getName] [llength $members] $leaf_reach ${name}_buffer]
+      incr count
+    }
+  }
+}
+
 # Ungated branch padding
 # Each ungated branch has few sinks and so a shallow tree. Buffers go in
 # ahead of it until its registers see the clock with the gated ones.
