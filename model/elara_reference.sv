@@ -93,6 +93,7 @@ package elara_reference;
     longint   writes_completed;
     longint   error_responses;
     logic [33:0] last_error_address;
+    logic [33:0] error_addresses [$];
     longint   last_response_cycle;
     real      worst_accept_to_response;
     real      worst_dimm_hold;
@@ -347,6 +348,7 @@ package elara_reference;
       if (status == 2'd2) begin
         error_responses++;
         last_error_address = read.addr;
+        error_addresses.push_back(read.addr);
       end
       // The reads of one run share the return port, two beats each, so the read in
       // position k of its run may come 2k cycles after the bound.

@@ -41,6 +41,7 @@ module elara_dimm
   bit  quiet = 0;
   bit  resume_at_reset_end = 0;
   bit  error_enable = 0;
+  bit  error_every_read = 0;
   logic [3:0] error_match = 4'hF;
   bit  keep_old_responses = 0;
   bit  latency_mode = 0;
@@ -804,7 +805,7 @@ module elara_dimm
         response.read = 1;
         response.data = line[511:0];
         response.meta = line[527:512];
-        response.error = error_enable && command.addr[33:30] == error_match;
+        response.error = error_enable && (error_every_read || command.addr[33:30] == error_match);
         elara_reference::board.dimm_read(command.tag, command.addr, response.data, response.meta, response.error);
       end
       responses.push_back(response);

@@ -1031,6 +1031,74 @@
     check_idle_status("ring");
     check_link_counters(0, 0, "ring");
 
+    // ERROR_COUNT read in every ring cycle under reads that all end in DIMM errors.
+    // Each value is one copy of the register, so a count n comes with the address
+    // bits of the n-th error read. The status copies are taken at one phase of
+    // clk_ring, so we let PHY gaps move the read returns against them.
+    begin
+      int first_id;
+      int checked;
+      int advanced;
+      logic [15:0] last_count;
+      dimm.error_every_read = 1;
+      dimm.gap_percent = 20;
+      traffic.read_percent = 100;
+      traffic.error_percent = 0;
+      traffic.offer_percent = 100;
+      traffic.queue_limit = 4;
+      traffic_on = 1;
+      cycles(200);
+      first_id = ring_next_id;
+      for (int i = 0; i < 160; i++) begin
+        ring_queue.push_back({RING_READ, NODE_ID, BENCH_NODE, REG_ERROR_COUNT, 32'h0});
+        ring_queue_id.push_back(ring_next_id++);
+      end
+      while (ring_queue.size() > 0) begin
+        @(negedge clk_ring);
+      end
+      repeat (4) @(negedge clk_ring);
+      traffic_on = 0;
+      dimm.error_every_read = 0;
+      dimm.gap_percent = 0;
+      traffic.read_percent = 50;
+      traffic.error_percent = 10;
+      traffic.offer_percent = 60;
+      traffic.queue_limit = 3;
+      wait_quiet();
+
+      checked = 0;
+      advanced = 0;
+      last_count = 0;
+      for (int id = first_id; id < first_id + 160; id++) begin
+        logic [31:0] value;
+        int count;
+        logic [1:0] expected;
+        if (!ring_result.exists(id)) begin
+          continue;
+        end
+        value = ring_result[id];
+        ring_result.delete(id);
+        count = int'(value[31:16]);
+        if (count > elara_reference::board.error_addresses.size()) begin
+          fail($sformatf("ERROR_COUNT counts %0d errors, only %0d reads were answered with error status",
+                         count, elara_reference::board.error_addresses.size()));
+          continue;
+        end
+        expected = count == 0 ? 2'd0 : elara_reference::board.error_addresses[count - 1][33:32];
+        if (value[1:0] != expected) begin
+          fail($sformatf("ERROR_COUNT %h: count %0d with address bits %0d, but the read counted last has %0d",
+                         value, count, value[1:0], expected));
+        end
+        advanced += int'(checked > 0 && value[31:16] != last_count);
+        last_count = value[31:16];
+        checked++;
+      end
+      $display("note: ERROR_COUNT read %0d times under error reads, the count moved %0d times", checked, advanced);
+      if (checked != 160 || advanced < 30) begin
+        fail($sformatf("ERROR_COUNT under error reads: %0d values, the count moved %0d times", checked, advanced));
+      end
+    end
+
     // STATUS bit 1 while the host discards and the DIMM holds back its replay
     dimm.ignore_replay_requests = 1;
     dimm.latency_mode = 0;
@@ -1099,6 +1167,7 @@
       end
       expected_unknown = 0;
       elara_reference::board.error_responses = 0;
+      elara_reference::board.error_addresses.delete();
       cycles(100);
       check_idle_status("ring after initialization retry");
     end
