@@ -310,3 +310,14 @@ after a reset). Rows marked open are not fixed in this design yet.
      - minor
      - Open, performance only.
      - none
+   * - C8
+     - The specification says every half-flit is taken from the fourth ``clk_rxphy``
+       cycle after ``rst_rxphy_n`` ends. A probe on a copy of the RTL, with the bench's
+       clock phases, saw the RX FIFO write side open only between the seventh and eighth
+       edge, and a flit whose half 0 came in the fourth cycle was dropped whole. A mutant
+       that releases the reset one edge early takes that flit.
+     - minor
+     - Open. The link recovers such a flit by replay, as for the earlier cycles. The
+       window in the specification is to be restated from the restart handshake's real
+       length, or the handshake shortened at the next RTL change.
+     - none; a check of the present sentence would fail the RTL
