@@ -27,6 +27,26 @@ foreach corner {ss ff} {
   puts "Corner $corner:"
   report_checks -scenes $corner -path_delay min_max -format summary
 }
+# Repair on global-route parasitics
+# The routed wires are longer than placement's estimate: the first route of
+# this RTL missed setup by 62.8 ps on the PHY receive enable tree, a 145 ps
+# wire behind one buffer. Both corners are repaired, and the moved and new
+# cells legalized and routed again.
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/10_groute.congestion.rpt
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+report_figures "After repair"
+foreach corner {ss ff} {
+  puts "Corner $corner:"
+  report_checks -scenes $corner -path_delay min_max -format summary
+}
 tee -file $out_dir/10_groute.timing.rpt {report_checks -path_delay min_max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}}
 
 checkpoint 10_groute
