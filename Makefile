@@ -59,7 +59,9 @@ $(STAMPS)/groute: $(STAMPS)/timing FORCE
 	$(call stamp,$@,flow/groute.tcl $(SETTINGS) $(SDC_FILES) $<)
 $(STAMPS)/route: $(STAMPS)/groute FORCE
 	$(call stamp,$@,flow/route.tcl $(SETTINGS) $<)
-$(STAMPS)/final: $(STAMPS)/route FORCE
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	$(call stamp,$@,flow/eco.tcl $(SETTINGS) $(SDC_FILES) $<)
+$(STAMPS)/final: $(STAMPS)/eco FORCE
 	$(call stamp,$@,flow/final.tcl $(SETTINGS) $<)
 
 # Flow through placement
@@ -100,7 +102,7 @@ $(FLOW_BUILD)/6_place.odb: $(STAMPS)/place $(FLOW_BUILD)/5_scan.odb
 # Each stage starts from the checkpoint before it. Detailed routing may use
 # more threads (ROUTE_THREADS) when the machine is otherwise quiet.
 ROUTE_THREADS ?= $(THREADS)
-.PHONY: chains cts timing groute route final gds
+.PHONY: chains cts timing groute route eco final gds
 chains: $(FLOW_BUILD)/7_chains.odb
 $(FLOW_BUILD)/7_chains.odb: $(STAMPS)/chains $(FLOW_BUILD)/6_place.odb
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/7_chains.log flow/chains.tcl > /dev/null
@@ -123,8 +125,14 @@ $(FLOW_BUILD)/11_route.odb: $(STAMPS)/route $(FLOW_BUILD)/10_groute.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 	  -log $(FLOW_BUILD)/11_route.log flow/route.tcl > /dev/null
 
+# The ECO repairs what is left on extracted parasitics and routes the changes.
+eco: $(FLOW_BUILD)/12_eco.odb
+$(FLOW_BUILD)/12_eco.odb: $(STAMPS)/eco $(FLOW_BUILD)/11_route.odb
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+	  -log $(FLOW_BUILD)/12_eco.log flow/eco.tcl > /dev/null
+
 final: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/final.odb: $(STAMPS)/final $(FLOW_BUILD)/11_route.odb
+$(FLOW_BUILD)/final.odb: $(STAMPS)/final $(FLOW_BUILD)/12_eco.odb
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/final.log flow/final.tcl > /dev/null
 
 # GDS
