@@ -317,7 +317,9 @@ after a reset). Rows marked open are not fixed in this design yet.
        edge, and a flit whose half 0 came in the fourth cycle was dropped whole. A mutant
        that releases the reset one edge early takes that flit.
      - minor
-     - Open. The link recovers such a flit by replay, as for the earlier cycles. The
-       window in the specification is to be restated from the restart handshake's real
-       length, or the handshake shortened at the next RTL change.
-     - none; a check of the present sentence would fail the RTL
+     - The specification now states the window from the restart handshake's length:
+       at most three ``clk_rxphy`` and three ``clk_core`` cycles, so a flit that starts
+       in the sixth cycle or later is taken. The RTL is unchanged.
+     - ``+test=resets`` (a flit in the sixth cycle after a quiet ``clk_rxphy`` reset,
+       with no link error or replay); it catches a restart two or more cycles longer,
+       not one

@@ -552,9 +552,16 @@ transfer while the logic behind it is in reset.
 ``rst_rxphy_n`` alone
   The input registers and the RX FIFO's write side are reset. Half-flits received during
   the reset or left in the RX FIFO are lost, and the link recovers by replay. The write
-  side starts again only after the ``clk_core`` side has seen the restart through its
-  synchronizers, so half-flits received in the first three ``clk_rxphy`` cycles after the
-  reset ends can be lost too. From the fourth cycle on every half-flit is taken.
+  side starts again only after a handshake with the ``clk_core`` side. Its restart flag
+  clears at the end of the first cycle after the reset and reaches ``clk_core`` through a
+  two-stage synchronizer. The read side then drops its holding flag, which comes back
+  through another two-stage synchronizer. The write side therefore opens at most three
+  ``clk_rxphy`` cycles plus three ``clk_core`` cycles after the reset ends. With both
+  clocks at 800 MHz and up to 500 ppm apart, half-flits received in the first five
+  ``clk_rxphy`` cycles after the reset ends can be lost, and a flit whose half 0 is lost
+  is dropped whole. Every flit that starts in the sixth cycle or later is taken. Unless an
+  edge of ``clk_core`` falls close to one of ``clk_rxphy``, the write side opens a cycle
+  earlier and also takes a flit that starts in the fifth cycle.
 
 ``rst_ring_n`` alone
   The ring node is reset. ``ring_out_valid`` is 0 and incoming packets are dropped until

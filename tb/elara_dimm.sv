@@ -40,6 +40,7 @@ module elara_dimm
   int  stray_init_ack = -1;
   bit  quiet = 0;
   bit  resume_at_reset_end = 0;
+  int  resume_cycle = 1;
   bit  error_enable = 0;
   bit  error_every_read = 0;
   logic [3:0] error_match = 4'hF;
@@ -113,6 +114,7 @@ module elara_dimm
   bit     host_token_valid = 0;
   int     stray_inits_sent = 0;
   int     stale_replay_flits = 0;
+  int     resume_seq = -1;
 
   // control flit and slot of the last command received for each tag, as 4 * flit + slot
   int     normal_flits_received = 0;
@@ -1097,10 +1099,13 @@ module elara_dimm
   function automatic void start_flit();
     int action;
     bit gap;
+    bit resuming;
     gap = 0;
+    resuming = 0;
     if (resume_at_reset_end) begin
-      if (reset_seen_low && rst_rxphy_n && reset_edges >= 2) begin
+      if (reset_seen_low && rst_rxphy_n && reset_edges > resume_cycle) begin
         resume_at_reset_end = 0;
+        resuming = 1;
       end else begin
         gap = 1;
       end
@@ -1116,6 +1121,9 @@ module elara_dimm
     if (gap || !choose_flit()) begin
       drive_idle();
       return;
+    end
+    if (resuming && out.normal) begin
+      resume_seq = out.seq;
     end
 
     // injected faults on the way to the host; in a loss window a flit may

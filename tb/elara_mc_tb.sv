@@ -28,6 +28,10 @@ module elara_mc_tb;
   localparam real COMMAND_BOUND = 14.0;
   localparam real RETURN_BOUND = 12.0;
 
+  // The RX FIFO may drop what arrives in the first five clk_rxphy cycles after
+  // a clk_rxphy reset, and takes every flit that starts later.
+  localparam int RX_RESTART_CYCLES = 5;
+
   // Line data limit of the workload. A control flit carries three slots and is
   // followed by one data flit per write slot (toward the DIMM) or per read data
   // slot (back). In a 1:1 mix with full flits that is 1 + 1.5 = 2.5 flits, or 5
@@ -1177,17 +1181,19 @@ module elara_mc_tb;
     disturbed();
   endtask
 
-  // The DIMM stays quiet through the reset and sends in the first cycle after it.
-  task automatic reset_rxphy_quiet(int length);
+  // The DIMM stays quiet through the reset and sends from the given cycle after it.
+  task automatic reset_rxphy_quiet(int length, int first_cycle = 1);
     dimm.quiet = 1;
     repeat (24) @(negedge clk_rxphy);
     dimm.reset_seen_low = 0;
+    dimm.resume_cycle = first_cycle;
+    dimm.resume_seq = -1;
     dimm.resume_at_reset_end = 1;
     dimm.quiet = 0;
     rst_rxphy_n = 0;
     repeat (length) @(negedge clk_rxphy);
     rst_rxphy_n = 1;
-    repeat (8) @(negedge clk_rxphy);
+    repeat (first_cycle + 7) @(negedge clk_rxphy);
   endtask
 
   task automatic reset_ring(int length, bit first_cycle_access);

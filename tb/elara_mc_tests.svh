@@ -641,6 +641,18 @@
     dimm.delay_max = 0;
     wait_quiet();
     check_link_counters(0, 0, "after the clk_core reset and the quiet clk_rxphy reset");
+
+    // a read response held at the DIMM starts in the first cycle in which the RX
+    // FIFO must take it, so neither a link error nor a replay may follow
+    dimm.quiet = 1;
+    tag = free_read_tag(0, 127);
+    queue_read(7'(tag), traffic_addr(), 0, -1, 0);
+    wait_received(tag);
+    reset_rxphy_quiet(10, RX_RESTART_CYCLES + 1);
+    if (dimm.resume_seq < 0) begin
+      fail($sformatf("the DIMM sent no response flit in cycle %0d after the clk_rxphy reset", RX_RESTART_CYCLES + 1));
+    end
+    check_link_counters(0, 0, $sformatf("a response flit in cycle %0d after a clk_rxphy reset", RX_RESTART_CYCLES + 1));
     check_idle_status("resets");
   endtask
 
