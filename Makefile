@@ -62,7 +62,7 @@ $(STAMPS)/route: $(STAMPS)/groute FORCE
 $(STAMPS)/eco: $(STAMPS)/route FORCE
 	$(call stamp,$@,flow/eco.tcl $(SETTINGS) $(SDC_FILES) $<)
 $(STAMPS)/final: $(STAMPS)/eco FORCE
-	$(call stamp,$@,flow/final.tcl $(SETTINGS) $<)
+	$(call stamp,$@,flow/final.tcl $(SETTINGS) $(if $(filter 1,$(ECO)),$<,$(STAMPS)/route),FINAL_INPUT=$(FINAL_INPUT))
 
 # Flow through placement
 # place also runs the flow check, so that it fails on an unconstrained
@@ -131,9 +131,12 @@ $(FLOW_BUILD)/12_eco.odb: $(STAMPS)/eco $(FLOW_BUILD)/11_route.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 	  -log $(FLOW_BUILD)/12_eco.log flow/eco.tcl > /dev/null
 
+# ECO=0 fills the routed database as it is, without the ECO stage.
+ECO ?= 1
+FINAL_INPUT := $(if $(filter 1,$(ECO)),12_eco,11_route)
 final: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/final.odb: $(STAMPS)/final $(FLOW_BUILD)/12_eco.odb
-	$(OPENROAD_RUN) -log $(FLOW_BUILD)/final.log flow/final.tcl > /dev/null
+$(FLOW_BUILD)/final.odb: $(STAMPS)/final $(FLOW_BUILD)/$(FINAL_INPUT).odb
+	FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD_RUN) -log $(FLOW_BUILD)/final.log flow/final.tcl > /dev/null
 
 # GDS
 # The cells' GDS is merged into the streamed DEF by the kit flow's merge
@@ -226,11 +229,12 @@ cell-report:
 
 # Whole sign-off from a clean checkout: the flow to GDS, the signoff command,
 # and the project's own checks that the command does not make. Every step
-# runs; the target fails if any of them failed.
+# runs; the target fails if any of them failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 .PHONY: signoff
 signoff: gds
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb || failed="$$failed clock-report"; \
 	$(MAKE) scan-sim || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim || failed="$$failed reset-sim"; \

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-read_db $out_dir/12_eco.odb
+read_db $out_dir/$::env(FINAL_INPUT).odb
 
 filler_placement $fill_cells
 global_connect
