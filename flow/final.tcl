@@ -5,6 +5,15 @@ set_thread_count $threads
 
 read_db $out_dir/$::env(FINAL_INPUT).odb
 
+# Netlist readers refuse a cell and a net of one name, as the tree stage gave
+# the trunk's pad buffers and their outputs. Such nets get a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement
