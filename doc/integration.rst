@@ -4,9 +4,9 @@ Elara-MC integration notes
 Elara-MC is delivered as a hard macro with the top module ``elara_mc``, and the processor
 places one copy for each of its sixteen memory channels. The block sits between the
 fabric mesh stop to the north and the PHY to the south, and the register ring passes
-through it from west to east. The outline is a strip of 381.08 x 84.24 um (core 378.92 x
-82.08 um) from the first synthesis. It is fixed at RTL freeze, which has not been declared
-yet (the design plan, section Floorplan).
+through it from west to east. The outline is a strip of 385.56 x 84.24 um (core 383.40 x
+82.08 um), which the frozen RTL gave at 52% starting utilization, and it is fixed from the
+RTL freeze on (the design plan, section Floorplan).
 
 These notes collect what the chip team needs to place, connect, time and power the
 block. The ports, flit formats, link rules and registers are specified in the interface
@@ -173,10 +173,10 @@ budget for that rail must leave room for it.
 Not yet delivered
 -----------------
 
-The RTL, its testbench, the constraints of both modes and the flow scripts are complete.
-The layout has been taken through scan stitching, the clock tree and global routing. The
-views in the table above are not delivered yet: detailed routing, the GDS and the
-extracted views follow, and the block has not been signed off. The ``clk_core`` insertion
-and skew are above their targets in the first clock tree (462.6 and 178.3 ps against 350
-and 80 ps), so a chip team should not yet budget the fabric interface on the block's clock
-latency.
+The RTL is frozen, and its testbench, the constraints of both modes and the flow scripts
+are complete. The frozen RTL has been taken through scan stitching, the clock trunk and
+trees, timing repair and routing, but the views in the table above are not delivered yet:
+the block has not been through a whole sign-off run, so none of its figures is signed off.
+The ``clk_core`` insertion is above its target (449 ps at SS against 350 ps, with the skew
+at 71.8 ps within its 80 ps), so a chip team should not yet budget the fabric interface on
+the block's clock latency.

@@ -495,25 +495,29 @@ Targets and where they are measured
 Measured figures
 ----------------
 
-The first synthesis and placement replaced the estimates as below. The runs are recorded in
-``runs/runs.rst`` under their names, and the line-data rate comes from the workload run of
-the testbench.
+The synthesis and placement of the frozen RTL replaced the estimates as below. The runs are
+recorded in ``runs/runs.rst`` under their names, and the line-data rate comes from the
+workload run of the testbench.
 
 ===========================================  ================  ==================  ==============
 Figure                                       Estimate          Measured            Run
 ===========================================  ================  ==================  ==============
-standard cell area at synthesis              9,500 um2         11,678 um2          place-2
-standard cell area after placement           9,500 um2         12,936 um2          place-2
-placed cells                                 48,000            83,202              place-2
-flops                                        12,000            17,349              place-2
-core outline                                 328 x 82.08 um    378.92 x 82.08 um   place-2
-``clk_core`` insertion, worst region         330 ps            CLOCK_INSERTION     CLOCK_RUN
-``clk_core`` flops behind a gate             97%               GATING_SHARE        CLOCK_RUN
+standard cell area at synthesis              9,500 um2         11,868 um2          route-1
+standard cell area after placement           9,500 um2         13,176 um2          route-1
+placed cells                                 48,000            84,688              route-1
+flops                                        12,000            17,599              route-1
+core outline                                 328 x 82.08 um    383.40 x 82.08 um   route-1
+``clk_core`` insertion, worst region         330 ps            449.0 ps (SS)       route-1
+``clk_core`` flops behind a gate             97%               98.3%               route-1
 TX line-data rate, 1:1 mix                   15,360 MB/s       14,073 MB/s         workload run
 ===========================================  ================  ==================  ==============
+
+The clock figures are the clock report's on the global-route database with placement
+parasitics.
 
 The cell count is well above the estimate, mostly in flops: the RX parser's double hold
 buffer (six data flits), the TX FIFO of 16 half-flits, the RX FIFO, the queue with its
 matrices and the packer's output queue, all 256 bits wide or more. The queue depth moves
-the count little (82,449 cells at 12 entries against 84,589 at 16), so the planned 16 are
-kept. The core kept its height and grew in length to hold 52% at the floorplan.
+the count little (82,449 cells at 12 entries against 84,589 at 16, on the RTL of place-2),
+so the planned 16 are kept. The core kept its height and grew in length to hold 52% at the
+floorplan.

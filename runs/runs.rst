@@ -12,6 +12,7 @@ Run         Date        Stage reached  WNS (ps)     TNS (ns)  Hold (ps)    Overf
 place-1     2026-12-20  placement      -321         -1,746    --           0.098     --     11,829 um2    74,936
 place-2     2026-12-20  placement      +4.5         0         --           0.098     --     12,936 um2    83,202
 cts-1       2026-12-20  global route   -8.7         -0.115    -56.7 (FF)   0         --     --            86,653
+route-1     2026-12-21  global route   -31.6        -4.889    +5.5 (FF)    0         --     --            98,288
 ==========  ==========  =============  ===========  ========  ===========  ========  =====  ============  =======
 
 Overflow is the global placer's final overflow up to placement, and the global router's
@@ -21,6 +22,8 @@ after it. Records:
 * `place-2`_: placement of the full RTL at 800 MHz, met.
 * `cts-1`_: scan chains, clock trunk and trees, timing repair and global route; the
   ``clk_core`` insertion and skew targets are missed.
+* `route-1`_: the current RTL from synthesis, with region balance on the trunk, timing
+  repair at SS and FF in both modes, and repair at global route; the skew target is met.
 
 place-1
 -------
@@ -123,3 +126,90 @@ below the txframe and rxreturn gates are five levels deep against the plan's thr
    :width: 100%
 
 Not checked in this run: extracted parasitics, detailed routing, DRC, and sign-off timing.
+
+route-1
+-------
+
+The first pass of the RTL of commit ``723e432`` (the RTL freeze) from synthesis to the
+routed database, rebuilt by ``make`` with 8 threads (detailed routing 10).
+
+=====================  =============================================
+Figure                 Value
+=====================  =============================================
+cells at synthesis     85,780 (17,599 flops, 4 clock gates, 10 SRAMs)
+placed cells           84,688, 13,176 um2, utilization 56.2%
+placement              ``clk_core`` WNS +3.0 ps, ``clk_rxphy`` +11.4 ps (ideal clocks)
+scan chains            16, by clock, 17,604 flops
+cells at global route  98,288, SLVT 3.8% (``make cell-report``)
+=====================  =============================================
+
+The clock tree stage changed in three ways after the cts-1 report, each checked on the
+tree database with ``make clock-report`` at SS:
+
+* Region balance. Pad buffers ahead of each earlier region's tap buffer bring the four
+  regions' mean arrivals within 9 ps of the latest (rxreturn, 404 ps). ``clk_core`` skew
+  fell from 178.3 to 123.1 ps.
+* Each SRAM has a leaf buffer of its own. The tag SRAM had hung on a leaf 59 um away, whose
+  199 ps edge was the worst clock slew; the worst fell to 117 ps and the skew to 64.7 ps.
+* Registers more than 40 um from their leaf buffer move to a buffer beside them (17
+  registers on 8 leaves). The worst clock slew fell to 53.2 ps at SS.
+
+One experiment was rejected: sink clusters of 60 within 80 um, in place of 40 within 60 um,
+took one level off the largest trees but made the rxreturn region later (mean 413 against
+404 ps), so the insertion would have grown.
+
+The clock report on the global-route database (placement parasitics) now misses only the
+insertion target at SS::
+
+    group                       sinks      min      max     mean    skew  max slew  depth
+    clk_core                    14657    377.3    449.0    403.8    71.8      53.2      5
+    clk_txphy                     284    158.8    169.2    163.9    10.4      36.9      3
+    clk_rxphy                    2344    190.9    200.8    195.0     9.9      35.2      4
+    clk_ring                      330    177.7    207.9    197.0    30.2      38.9      3
+    FAIL insertion/clk_core: 449.0 ps, limit 350 ps
+    PASS skew/clk_core: 71.8 ps, limit 80 ps
+    PASS gating: 14399 of 14641 clk_core flops behind a regional gate, 98.3%, target 85%
+
+At FF the same report passes (insertion 291.7 ps, skew 61.1 ps). The insertion is set by
+the trunk (about 130 ps to each gate) and trees of three to five levels; the earlier
+regions are padded to the latest, so the mean is 404 ps everywhere.
+
+Timing repair now loads SS and FF as two corners of one mode, which keeps the port budgets
+per corner, and repairs setup, then hold with a 15 ps margin. A second session repairs the
+scan paths' hold in ``shift`` mode::
+
+    After the tree: setup WNS -87.7 ps TNS -31721.8 ps, hold WNS -67.2 ps TNS -31180.4 ps
+    After hold repair: setup WNS 0.1 ps TNS 0.0 ps, hold WNS 15.0 ps TNS 0.0 ps
+    Placed: setup WNS 1.1 ps TNS 0.0 ps, hold WNS 11.3 ps TNS 0.0 ps
+    shift, after hold repair: hold WNS 15.0 ps
+
+This took 11,603 hold buffers in ``func`` and 190 in ``shift``, against 2,421 at SS alone
+in cts-1. Of the 11,793 buffers in the database, 7,105 feed only scan inputs: the
+functional mode times each SI pin's hold too, and at FF a direct QN to SI hop with 10 ps
+of uncertainty and the 15 ps margin needs one. The rest are mostly on SRAM inputs at FF.
+
+Global routing had no overflow (24.0% of the resources, 756,876 um of wire), but setup
+missed by 62.8 ps on the ``phy_rx_valid`` enable tree, where placement had estimated a
+145 ps wire short. Repair on global-route parasitics, with an incremental route, left::
+
+    Global route: setup WNS -62.8 ps TNS -2828.3 ps, hold WNS -3.5 ps TNS -5.5 ps
+    After repair: setup WNS -31.6 ps TNS -4888.6 ps, hold WNS 5.5 ps TNS 0.0 ps
+
+The worst path is the read return's 30 levels from ``u_return`` to ``fab_rd_data`` behind
+two long wires (150 and 102 ps); the 710 hold buffers of this repair added to the setup
+TNS.
+
+Detailed routing with 10 threads took 35 minutes for its first iteration (35,574
+violations, 31 GB) and 34 and 20 minutes for the next two (5,396 and 4,127). From the
+eighth iteration on, 93 violations stayed, all of them Rect Only on M4 to M6 and all on the
+``clk_core`` trunk nets::
+
+    [INFO DRT-0199]   Number of violations = 93.
+    Viol/Layer          M4     M5     M6
+    Rect Only           12     78      3
+
+The trunk's non-default rule doubled the wire width, and the joints and vias of a
+double-width wire are not rectangles, which these layers forbid. With some 50 iterations
+of nearly three minutes each left, the run was stopped in its eleventh iteration. Detailed
+routing was started again from the same global route, with the trunk at double spacing
+and normal width, and 14 threads.

@@ -11,64 +11,84 @@ places sixteen copies.
 
 ![elara_mc after placement (run place-2)](runs/place-2.png)
 
-The design is **not signed off**. The RTL, testbench, protocol models and constraints are
-complete, and the layout has been taken through scan stitching, the clock tree and global
-routing. Detailed routing, the GDS and the whole sign-off run are the open work. The bench,
-coverage and mutant figures below are for the RTL of commit `723e432` and the testbench of
-this commit; the layout figures are for the runs named in `runs/runs.rst`.
+The design is **not signed off**. The RTL is frozen, and the RTL, testbench, protocol
+models and constraints are complete. The frozen RTL has been taken from synthesis through
+scan stitching, the clock trunk and trees, timing repair at SS and FF in both modes,
+global routing and detailed routing (run route-1). The bench, coverage and mutant figures
+below are for the RTL of commit `723e432` and the testbench of this commit; the layout
+figures are for the runs named in `runs/runs.rst`.
 
 Targets
 -------
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, `func` | WNS 0 or better | -8.7 ps at global route (+4.5 ps at placement, ideal clocks) | cts-1, place-2 |
-| Hold at SS and FF | 0 or better | SS +2.3 ps, FF -56.7 ps at global route (FF not yet repaired) | cts-1 |
-| `clk_core` insertion | at most 350 ps | 462.6 ps (rxreturn region), SS | cts-1 clock report |
-| `clk_core` skew | at most 80 ps | 178.3 ps, SS | cts-1 clock report |
-| PHY clock insertion and skew | 350 ps, 80 ps | `clk_txphy` 190.5 and 29.6 ps, `clk_rxphy` 200.5 and 10.8 ps | cts-1 clock report |
-| `clk_core` flops behind a regional gate | at least 85% | 98.3% | cts-1 clock report |
-| Regional gate enables at SS and FF | slack 0 or better | worst enable setup +460.8 ps at SS, hold +220.2 ps at FF | cts-1 clock report |
-| Scan shift through every chain | no mismatch | pass, 16 chains, 17,337 stages, on the stitched netlist | cts-1, `make scan-sim` |
-| SLVT share | at most 35% | 3.4% | place-2, `make cell-report` |
-| Starting utilization | 52% | 52.0% at the floorplan, 56.0% placed | place-2 |
-| Static IR drop | 3% per rail | not run | none |
+| Setup at SS, 5% OCV, `func` | WNS 0 or better | -31.6 ps at global route after repair (+1.1 ps after the tree, placement parasitics) | route-1 |
+| Hold at SS and FF, `func` and `shift` | 0 or better | +5.5 ps at global route, both corners; `shift` +14.7 ps after the tree | route-1 |
+| `clk_core` insertion | at most 350 ps | 449.0 ps at SS (sched region), 291.7 ps at FF | route-1 clock report |
+| `clk_core` skew | at most 80 ps | 71.8 ps at SS, 61.1 ps at FF | route-1 clock report |
+| PHY clock insertion and skew | 350 ps, 80 ps | `clk_txphy` 169.2 and 10.4 ps, `clk_rxphy` 200.8 and 9.9 ps, SS | route-1 clock report |
+| `clk_core` flops behind a regional gate | at least 85% | 98.3% | route-1 clock report |
+| Regional gate enables at SS and FF | slack 0 or better | worst enable setup +564.9 ps at SS, hold +138.7 ps at FF | route-1 clock report |
+| Worst clock-pin slew | 60 ps at TT (sign-off) | 53.2 ps at SS, 42.1 ps at FF | route-1 clock report |
+| Scan shift through every chain | no mismatch | pass on the stitched netlist of the tree stage in cts-1 (16 chains, 17,337 stages); the final netlist of route-1 not yet simulated | cts-1, `make scan-sim` |
+| SLVT share | at most 35% | 3.8% | route-1, `make cell-report` |
+| Starting utilization | 52% | 52.0% at the floorplan, 56.2% placed | route-1 |
+| Static IR drop | 3% per rail | not run; the feed points under the bump sites are in `signoff/elara_mc.toml` | none |
 | `tx_mbps`, `rx_mbps` | at least 25,600 | 25,600 and 25,600 | bench `+test=workload` |
 | Line-data rate, 1:1 mix (own limit) | at least 13,056 MB/s | TX 14,073, RX 13,987 MB/s | bench `+test=workload` |
 | Accept to TX FIFO | at most 8 cycles | met on every checked command (worst 11.18 of 14 cycles at the pins, FIFO crossing included) | bench, all runs |
 | RX FIFO to read data | at most 6 cycles | met on every checked read (worst 9.59 of 12 cycles at the pins) | bench, all runs |
-| Placed cells | about 48,000 | 83,202 (84,589 at synthesis) | place-2 |
-| Coverage | 90% of lines and branches | 99.8% and 98.9% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 18 of 20 | `signoff --only mutants` |
+| Placed cells | about 48,000 | 84,688 placed (85,780 at synthesis), 98,288 after the tree and repair | route-1 |
+| Coverage | 90% of lines and branches | 100% and 99.1% | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 18 of 20 | `signoff --only mutants` |
 | Protocol models | no error | no error, liveness proved (5.4 M, 1.1 M and 0.56 M states) | `make model` |
-| Four-state reset simulation | no unknown control output | pass | `make reset-sim` |
-| Gate-level simulation | every run, random and all-ones starts | 12 of 12 runs pass on the synthesized netlist; the placed netlist was not read (a cell and a net share the name `scan_tie_low` until the chain stage removes them) | `signoff --only gatesim` |
+| Four-state reset simulation | no unknown control output | pass on the frozen RTL | `make reset-sim` |
+| Gate-level simulation | every run, random and all-ones starts | 12 of 12 runs pass on the synthesized netlist of the frozen RTL, with the bench before the C8 and error-count checks; the final netlist not yet run | `signoff --only gatesim` |
+| Detailed routing | no violation | the first route stopped at 93 Rect Only markers on the trunk; the second, with the trunk at double spacing only, was running at the end of this pass | route-1 |
 | DRC, LVS, sign-off timing, power | `signoff run` whole | not run | none |
 
 Sign-off timing is the `signoff` command's own, on the routed and extracted layout; the
-slacks above are the flow's, at global route with estimated parasitics. The bench figures
-and coverage come from the RTL of this commit; the layout figures come from the databases
-named in `runs/runs.rst`, whose RTL is older (the read return and TX idle-fill fixes of the
-testbench work came after place-2's synthesis).
+flow's slacks above use placement or global-route parasitics. The clock report figures
+are on the global-route database with placement parasitics.
 
 What is closed: the specification, the review tables, both protocol models, the full RTL
-and its testbench (all twelve runs pass, coverage above 90%), the constraints of both
-modes, the flow through global routing with no overflow, scan chains, the clock trunk,
-the gating share, the SLVT share and the starting utilization.
+(frozen) and its testbench (all twelve runs pass, coverage above 90%), the constraints of
+both modes, scan chains, the clock trunk with region balance, the `clk_core` skew, the
+gating share, the clock-pin slew in the flow's report, the SLVT share and the starting
+utilization.
 
 What is open (each also in `signoff/pending` or the review table):
 
-* the `clk_core` insertion and skew targets (462.6 and 178.3 ps against 350 and 80);
-* detailed routing, fill, GDS and the whole `signoff run` in both modes, including DRC,
-  LVS, parasitics, power and static IR drop;
-* mutants at 24 of 30 against 26, with six survivors that no test from the specification
-  reaches (`signoff/pending`);
+* the whole `signoff run` in both modes, including DRC, LVS, parasitics, sign-off
+  timing, power and static IR drop, which waits for the routed database and the GDS;
+* the `clk_core` insertion target: 449.0 ps at SS against 350, set by the trunk (about
+  130 ps to each gate) and trees of up to five levels, with the earlier regions padded to
+  the latest;
+* setup at global route, -31.6 ps on the read return path to `fab_rd_data`; the ECO
+  stage (`flow/eco.tcl`, `make eco`) is written but has only been tried on an unrouted
+  copy;
+* 11,793 hold buffers, 7,105 of them on scan inputs, which the functional mode also
+  times at FF; the cell count after repair is 98,288 against the plan's estimate of
+  48,000, with the queue kept at its planned 16 entries;
+* the tree stage still gives the trunk a double-width rule and names each trunk pad
+  buffer like its output net; routing and the final stage mend both, and the tree stage
+  should do it itself at its next change;
+* mutants at 25 of 30 against 26, with five survivors that no test from the
+  specification reaches (`signoff/pending`);
 * review cases C3 (a closing control flit that waits for a staging read leaves a TX
   cycle idle), C5 (stale acknowledgements in re-sent flits after a double failure with a
-  long round trip) and C7 (replay hold-off shorter than the longest round trip);
-* the cell count, 83,202 placed against the plan's estimate of 48,000, with the queue kept
-  at its planned 16 entries;
-* RTL freeze is not declared yet.
+  long round trip) and C7 (replay hold-off shorter than the longest round trip).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit `723e432`; nothing in `rtl/` has changed since. The outline
+that the frozen RTL gave at 52% starting utilization is kept from here on: die 385.56 x
+84.24 um, core 383.40 x 82.08 um (31,469 um2), with the ten SRAMs where
+`flow/floorplan.tcl` places them. From the freeze on, an RTL change needs a reason from a
+report, a review case or a failing test, named in its commit, and CI runs the coverage
+check with the other function checks.
 
 Documents
 ---------
@@ -96,13 +116,22 @@ Running
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command: sign-off lock, design, bench and mutants; the flow through placement; early sign-off on the placed database; the floorplan and scan check; the four-state reset simulation |
-| `signoff run signoff/elara_mc.toml --only lock,design,bench,mutants` | the function checks that CI runs |
+| `bash .ci/run` | the CI test command: sign-off lock, design, bench, coverage and mutants; the flow through placement; early sign-off on the placed database; the floorplan and scan check; the four-state reset simulation |
+| `signoff run signoff/elara_mc.toml --only lock,design,bench,coverage,mutants` | the function checks that CI runs |
 | `make place` | synthesis, floorplan, taps, power grid, scan flops and placement into `build/flow/`, with the flow check |
+| `make groute` | scan chains, clock trunk and trees, timing repair in both modes at SS and FF, global routing with repair |
+| `make gds ECO=0` | detailed routing, fill, the final database and netlist, and the GDS (`ECO=1`, the default, puts the ECO stage before fill) |
+| `make signoff SIGNOFF_FLAGS=--record ECO=0` | the flow to GDS, the whole `signoff run`, and the project's own checks: clock report, scan shift simulation, cell report, floorplan check, reset simulation |
+| `make clock-report CLOCK_DB=...` | per-region clock insertion, skew, slew, gate enables and the gating share, at SS and FF |
+| `make scan-sim` | scan shift simulation through every chain of the final netlist |
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
 | `make reset-sim` | four-state reset simulation in Icarus |
 | `make cell-report DB=...` | SLVT share of a database against the 35% limit |
+| `make feed-points` | the IR feed points under the bump sites, for `signoff/elara_mc.toml` |
 | `make model` | the Murphi models (outside CI, about five minutes) |
+
+Thread counts are pinned: `THREADS=8` for the stages and `ROUTE_THREADS=10` for detailed
+routing gave the recorded runs.
 
 `build/` is a scratch folder; on a development machine it is best a link to a folder
 outside the checkout.
