@@ -199,6 +199,14 @@ The worst path is the read return's 30 levels from ``u_return`` to ``fab_rd_data
 two long wires (150 and 102 ps); the 710 hold buffers of this repair added to the setup
 TNS.
 
+A netlist written from this database, with the nets renamed as the final stage now
+does, passed the scan shift simulation (``scripts/scan_shift_sim.py``)::
+
+    SCAN SHIFT PASS: 16 chains, 17587 stages
+
+Without the renaming it did not read: the tree stage names each trunk pad buffer like its
+output net.
+
 Detailed routing with 10 threads took 35 minutes for its first iteration (35,574
 violations, 31 GB) and 34 and 20 minutes for the next two (5,396 and 4,127). From the
 eighth iteration on, 93 violations stayed, all of them Rect Only on M4 to M6 and all on the

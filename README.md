@@ -31,7 +31,7 @@ Targets
 | `clk_core` flops behind a regional gate | at least 85% | 98.3% | route-1 clock report |
 | Regional gate enables at SS and FF | slack 0 or better | worst enable setup +564.9 ps at SS, hold +138.7 ps at FF | route-1 clock report |
 | Worst clock-pin slew | 60 ps at TT (sign-off) | 53.2 ps at SS, 42.1 ps at FF | route-1 clock report |
-| Scan shift through every chain | no mismatch | pass on the stitched netlist of the tree stage in cts-1 (16 chains, 17,337 stages); the final netlist of route-1 not yet simulated | cts-1, `make scan-sim` |
+| Scan shift through every chain | no mismatch | pass, 16 chains, 17,587 stages, on a netlist written from route-1's global-route database with the final stage's net renaming; the final netlist not yet simulated | route-1, `scripts/scan_shift_sim.py` |
 | SLVT share | at most 35% | 3.8% | route-1, `make cell-report` |
 | Starting utilization | 52% | 52.0% at the floorplan, 56.2% placed | route-1 |
 | Static IR drop | 3% per rail | not run; the feed points under the bump sites are in `signoff/elara_mc.toml` | none |
