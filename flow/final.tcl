@@ -14,10 +14,17 @@ foreach net [$block getNets] {
   }
 }
 
-filler_placement $fill_cells
+# Each threshold voltage's rows take its own fillers.
+set fillers {}
+foreach flavour $flavours {
+  foreach cell $fill_cells {
+    lappend fillers [string map [list _75t_L _75t_$flavour] $cell]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $out_dir/final.v
+write_verilog -remove_cells [concat $fillers $tap_cell] $out_dir/final.v
