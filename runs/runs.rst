@@ -12,11 +12,12 @@ Run         Date        Stage reached  WNS (ps)     TNS (ns)  Hold (ps)    Overf
 place-1     2026-12-20  placement      -321         -1,746    --           0.098     --     11,829 um2    74,936
 place-2     2026-12-20  placement      +4.5         0         --           0.098     --     12,936 um2    83,202
 cts-1       2026-12-20  global route   -8.7         -0.115    -56.7 (FF)   0         --     --            86,653
-route-1     2026-12-21  global route   -31.6        -4.889    +5.5 (FF)    0         --     --            98,288
+route-1     2026-12-21  routing        -31.6        -4.889    +5.5 (FF)    0         0      --            98,288
 ==========  ==========  =============  ===========  ========  ===========  ========  =====  ============  =======
 
 Overflow is the global placer's final overflow up to placement, and the global router's
-after it. Records:
+after it. DRC is the detailed router's own count; the slacks of route-1 are from global
+routing, before the detailed route. Records:
 
 * `place-1`_: first placement of the full RTL, failed on the scan enable.
 * `place-2`_: placement of the full RTL at 800 MHz, met.
@@ -221,3 +222,19 @@ double-width wire are not rectangles, which these layers forbid. With some 50 it
 of nearly three minutes each left, the run was stopped in its eleventh iteration. Detailed
 routing was started again from the same global route, with the trunk at double spacing
 and normal width, and 14 threads.
+
+The second detailed route ended clean in seven iterations, 80 minutes with 14 threads and
+33 GB at the peak::
+
+    [INFO DRT-0199]   Number of violations = 35349.     (iteration 0)
+    [INFO DRT-0199]   Number of violations = 5218.      (iteration 1)
+    [INFO DRT-0199]   Number of violations = 3976.      (iteration 2)
+    [INFO DRT-0199]   Number of violations = 99.        (iteration 3)
+    [INFO DRT-0199]   Number of violations = 6.         (iterations 4 and 5)
+    [INFO DRT-0199]   Number of violations = 0.         (iteration 6)
+    Total wire length = 597734 um.
+    Total number of vias = 1039866.
+    [INFO ANT-0002] Found 0 net violations.
+
+The first fill of the routed database stopped (DPL-0050): the final stage offered only
+LVT fillers, and each threshold voltage's rows take their own. It now offers all three.

@@ -14,7 +14,7 @@ places sixteen copies.
 The design is **not signed off**. The RTL is frozen, and the RTL, testbench, protocol
 models and constraints are complete. The frozen RTL has been taken from synthesis through
 scan stitching, the clock trunk and trees, timing repair at SS and FF in both modes,
-global routing and detailed routing (run route-1). The bench, coverage and mutant figures
+global routing and detailed routing with no violation (run route-1). The bench, coverage and mutant figures
 below are for the RTL of commit `723e432` and the testbench of this commit; the layout
 figures are for the runs named in `runs/runs.rst`.
 
@@ -45,7 +45,7 @@ Targets
 | Protocol models | no error | no error, liveness proved (5.4 M, 1.1 M and 0.56 M states) | `make model` |
 | Four-state reset simulation | no unknown control output | pass on the frozen RTL | `make reset-sim` |
 | Gate-level simulation | every run, random and all-ones starts | 12 of 12 runs pass on the synthesized netlist of the frozen RTL, with the bench before the C8 and error-count checks; the final netlist not yet run | `signoff --only gatesim` |
-| Detailed routing | no violation | the first route stopped at 93 Rect Only markers on the trunk; the second, with the trunk at double spacing only, was running at the end of this pass | route-1 |
+| Detailed routing | no violation | 0 violations after seven iterations (80 minutes at 14 threads), 597,734 um of wire on M2 to M7, no antenna violation; the first attempt stopped at 93 Rect Only markers on the double-width trunk | route-1 |
 | DRC, LVS, sign-off timing, power | `signoff run` whole | not run | none |
 
 Sign-off timing is the `signoff` command's own, on the routed and extracted layout; the
