@@ -177,6 +177,6 @@ The RTL is frozen, and its testbench, the constraints of both modes and the flow
 are complete. The frozen RTL has been taken through scan stitching, the clock trunk and
 trees, timing repair and routing, but the views in the table above are not delivered yet:
 the block has not been through a whole sign-off run, so none of its figures is signed off.
-The ``clk_core`` insertion is above its target (449 ps at SS against 350 ps, with the skew
-at 71.8 ps within its 80 ps), so a chip team should not yet budget the fabric interface on
-the block's clock latency.
+The ``clk_core`` skew is above its target (129.9 ps at SS against 80 ps, with the
+insertion at 342.6 ps within its 350 ps), so a chip team should not yet budget the fabric
+interface on the block's clock latency.

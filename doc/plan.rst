@@ -507,12 +507,12 @@ standard cell area after placement           9,500 um2         13,176 um2       
 placed cells                                 48,000            84,688              route-1
 flops                                        12,000            17,599              route-1
 core outline                                 328 x 82.08 um    383.40 x 82.08 um   route-1
-``clk_core`` insertion, worst region         330 ps            449.0 ps (SS)       route-1
+``clk_core`` insertion, worst region         330 ps            342.6 ps (SS)       route-1
 ``clk_core`` flops behind a gate             97%               98.3%               route-1
 TX line-data rate, 1:1 mix                   15,360 MB/s       14,073 MB/s         workload run
 ===========================================  ================  ==================  ==============
 
-The clock figures are the clock report's on the global-route database with placement
+The clock figures are the clock report's on the final database with extracted
 parasitics.
 
 The cell count is well above the estimate, mostly in flops: the RX parser's double hold

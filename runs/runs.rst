@@ -238,3 +238,35 @@ The second detailed route ended clean in seven iterations, 80 minutes with 14 th
 
 The first fill of the routed database stopped (DPL-0050): the final stage offered only
 LVT fillers, and each threshold voltage's rows take their own. It now offers all three.
+
+The final stage (``make gds ECO=0``, without the ECO stage) then placed 410,673 fillers,
+wrote the final database, DEF and netlist, and streamed the GDS (153 MB; the SRAMs stay
+empty cells, as the kit gives them no layout). The cell report on the final database
+passes (98,288 cells, SLVT 3.8%).
+
+.. image:: route-1.png
+   :width: 100%
+
+On the final database with extracted parasitics the clock report meets the insertion
+target and misses the skew, the reverse of the estimate. The routed clock wires are faster
+than the placement estimate, so the pad buffers that balanced the regions on estimated
+wires now delay the earlier regions too much::
+
+    group                       sinks      min      max     mean    skew  max slew  depth
+    clk_core                    14657    212.7    342.6    266.4   129.9      43.6      5
+    clk_core gated sched         1867    303.0    320.3    305.3    17.3      43.6      3
+    clk_core gated rxreturn      5153    212.7    227.9    224.4    15.2      22.6      5
+    clk_core ungated sched        203    340.2    342.6    342.4     2.4      22.4      3
+    PASS insertion/clk_core: 342.6 ps, limit 350 ps
+    FAIL skew/clk_core: 129.9 ps, limit 80 ps
+
+The floorplan and scan check passes on the final database (``FLOORPLAN_PENDING=``) once
+its chain search goes through the port and hold buffers; on the placed database, which
+has no chains, it fails as it should::
+
+    PASS scan/chains: 16 chains
+    FLOORPLAN CHECK PASS (0 pending)
+
+Not checked in this run: the ECO stage, sign-off timing on extracted parasitics, DRC, LVS,
+power and IR drop. The whole ``signoff run`` was started on the GDS at the end of the pass
+and has no recorded result.

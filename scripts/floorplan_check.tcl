@@ -277,14 +277,25 @@ if {[llength $plain]} {
 
 set chains 0
 set inputs [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]
+# A chain starts behind its port buffer and any hold buffers, so the search
+# goes through buffers.
+proc reaches_scan_input {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+    set inst [$iterm getInst]
+    if {$depth > 0 && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [reaches_scan_input $output [expr {$depth - 1}]]} { return 1 }
+    }
+  }
+  return 0
+}
 foreach name $inputs {
   set net [[$block findBTerm $name] getNet]
   if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      incr chains
-      break
-    }
+  if {[reaches_scan_input $net 8]} {
+    incr chains
   }
 }
 if {![llength $inputs]} {

@@ -9,12 +9,13 @@ returns read data and write completions. It is one flat ASAP7 block, `elara_mc`,
 800 MHz (SS, 0.63 V, 100 C) with ten SRAMs and four asynchronous clocks, and the processor
 places sixteen copies.
 
-![elara_mc after placement (run place-2)](runs/place-2.png)
+![elara_mc routed and filled (run route-1)](runs/route-1.png)
 
 The design is **not signed off**. The RTL is frozen, and the RTL, testbench, protocol
 models and constraints are complete. The frozen RTL has been taken from synthesis through
 scan stitching, the clock trunk and trees, timing repair at SS and FF in both modes,
-global routing and detailed routing with no violation (run route-1). The bench, coverage and mutant figures
+global routing, detailed routing with no violation, fill and the GDS (run route-1), with
+no ECO stage yet. The bench, coverage and mutant figures
 below are for the RTL of commit `723e432` and the testbench of this commit; the layout
 figures are for the runs named in `runs/runs.rst`.
 
@@ -25,12 +26,12 @@ Targets
 |---|---|---|---|
 | Setup at SS, 5% OCV, `func` | WNS 0 or better | -31.6 ps at global route after repair (+1.1 ps after the tree, placement parasitics) | route-1 |
 | Hold at SS and FF, `func` and `shift` | 0 or better | +5.5 ps at global route, both corners; `shift` +14.7 ps after the tree | route-1 |
-| `clk_core` insertion | at most 350 ps | 449.0 ps at SS (sched region), 291.7 ps at FF | route-1 clock report |
-| `clk_core` skew | at most 80 ps | 71.8 ps at SS, 61.1 ps at FF | route-1 clock report |
-| PHY clock insertion and skew | 350 ps, 80 ps | `clk_txphy` 169.2 and 10.4 ps, `clk_rxphy` 200.8 and 9.9 ps, SS | route-1 clock report |
+| `clk_core` insertion | at most 350 ps | 342.6 ps at SS on the extracted final database (449.0 ps with placement parasitics at global route) | route-1 clock report |
+| `clk_core` skew | at most 80 ps | 129.9 ps at SS on the extracted final database (71.8 ps with placement parasitics): the regions were balanced on estimated wires | route-1 clock report |
+| PHY clock insertion and skew | 350 ps, 80 ps | `clk_txphy` 83.9 and 2.2 ps, `clk_rxphy` 115.2 and 3.1 ps, SS, extracted | route-1 clock report |
 | `clk_core` flops behind a regional gate | at least 85% | 98.3% | route-1 clock report |
-| Regional gate enables at SS and FF | slack 0 or better | worst enable setup +564.9 ps at SS, hold +138.7 ps at FF | route-1 clock report |
-| Worst clock-pin slew | 60 ps at TT (sign-off) | 53.2 ps at SS, 42.1 ps at FF | route-1 clock report |
+| Regional gate enables at SS and FF | slack 0 or better | worst enable setup +843.2 ps and hold +198.2 ps at SS, extracted; at FF +138.7 ps hold with placement parasitics | route-1 clock report |
+| Worst clock-pin slew | 60 ps at TT (sign-off) | 43.6 ps at SS, extracted | route-1 clock report |
 | Scan shift through every chain | no mismatch | pass, 16 chains, 17,587 stages, on a netlist written from route-1's global-route database with the final stage's net renaming; the final netlist not yet simulated | route-1, `scripts/scan_shift_sim.py` |
 | SLVT share | at most 35% | 3.8% | route-1, `make cell-report` |
 | Starting utilization | 52% | 52.0% at the floorplan, 56.2% placed | route-1 |
@@ -50,21 +51,25 @@ Targets
 
 Sign-off timing is the `signoff` command's own, on the routed and extracted layout; the
 flow's slacks above use placement or global-route parasitics. The clock report figures
-are on the global-route database with placement parasitics.
+are on the final database with extracted parasitics unless a row says otherwise.
 
 What is closed: the specification, the review tables, both protocol models, the full RTL
 (frozen) and its testbench (all twelve runs pass, coverage above 90%), the constraints of
-both modes, scan chains, the clock trunk with region balance, the `clk_core` skew, the
-gating share, the clock-pin slew in the flow's report, the SLVT share and the starting
-utilization.
+both modes, scan chains, detailed routing with no violation, the GDS, the `clk_core`
+insertion and the PHY clocks in the flow's clock report, the gating share, the clock-pin
+slew in the flow's report, the SLVT share, the starting utilization and the floorplan and
+scan targets.
 
 What is open (each also in `signoff/pending` or the review table):
 
 * the whole `signoff run` in both modes, including DRC, LVS, parasitics, sign-off
-  timing, power and static IR drop, which waits for the routed database and the GDS;
-* the `clk_core` insertion target: 449.0 ps at SS against 350, set by the trunk (about
-  130 ps to each gate) and trees of up to five levels, with the earlier regions padded to
-  the latest;
+  timing, power and static IR drop: the GDS of route-1 came at the end of this pass, and
+  the run on it has no recorded result yet;
+* the `clk_core` skew target: 129.9 ps at SS on the extracted final database against
+  80. The tree stage balanced the regions on placement-estimated wires (71.8 ps there),
+  and the routed clock wires are faster than estimated, so the pad buffers now over-delay
+  the earlier regions (rxreturn 224 ps mean, the ungated sched branch 342 ps); insertion
+  meets its target there (342.6 ps against 350);
 * setup at global route, -31.6 ps on the read return path to `fab_rd_data`; the ECO
   stage (`flow/eco.tcl`, `make eco`) is written but has only been tried on an unrouted
   copy;
