@@ -94,3 +94,9 @@ min = 25600
 [[goal]]
 figure = "bench_rx_mbps"
 min = 25600
+
+# Outline fixed at RTL freeze: die 385.56 x 84.24 um, core 383.40 x 82.08 um,
+# from the frozen RTL at the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32480
