@@ -294,9 +294,13 @@ after a reset). Rows marked open are not fixed in this design yet.
        failure and a long replay with a round trip of about 96 cycles or more, an old
        value can wrap into the window and free DIMM flits that the host never received.
      - serious (rare)
-     - Open. The fix is to refresh the acknowledgement and replay request of re-sent
-       control flits and recompute their CRC in the framer.
-     - none yet
+     - A re-sent normal control flit carries the current acknowledgement and replay
+       request, and its CRC is computed again (the interface specification, section
+       Replay). The framer corrects the stored CRC by the CRC columns of the changed
+       bits. With the old rule the link model frees a DIMM flit the host has not
+       accepted after one fault, because the model's delays are unbounded.
+     - link model (``link_resend``, and ``link_resend_old`` with the old rule, which
+       fails), ``+test=link``
    * - C6
      - A younger write whose fetch started leaves ahead of an older write still waiting
        for a fetch buffer.
@@ -308,8 +312,10 @@ after a reset). Rows marked open are not fixed in this design yet.
        allows, so a late request starts a second, useless replay. When both sides
        discard under load, recovery waits for the time-out.
      - minor
-     - Open, performance only.
-     - none
+     - ``REPLAY_HOLDOFF`` is 320 cycles, which covers the loop with ``ACK_INTERVAL`` at
+       its largest (the interface specification, section Replay). The link model ends
+       the hold-off after any number of steps, so its length affects only performance.
+     - link model (hold-off of any length), ``+test=link``
    * - C8
      - The specification says every half-flit is taken from the fourth ``clk_rxphy``
        cycle after ``rst_rxphy_n`` ends. A probe on a copy of the RTL, with the bench's

@@ -22,13 +22,13 @@ Parameters
 =====================  =======  ===========================================================
 Name                   Value    Meaning
 =====================  =======  ===========================================================
-``QUEUE_DEPTH``        16       command queue entries (accepted range 12 to 24)
+``QUEUE_DEPTH``        12       command queue entries (accepted range 12 to 24)
 ``READ_TAGS``          128      read tags, 7 bits
 ``WRITE_TAGS``         64       write tags and staging lines, 6 bits
 ``REPLAY_FLITS``       128      unacknowledged flits held for replay
 ``TX_FIFO_HALVES``     16       TX FIFO entries (half-flits)
 ``RX_FIFO_HALVES``     8        RX FIFO entries (half-flits)
-``REPLAY_HOLDOFF``     64       cycles after a replay ends in which replay requests are ignored
+``REPLAY_HOLDOFF``     320      cycles after a replay ends in which replay requests are ignored
 ``INIT_RETRY``         1024     cycles between initialization flits while the link is down
 ``CREDIT_MAX``         127      largest value of each credit counter
 =====================  =======  ===========================================================
@@ -390,17 +390,48 @@ The sender starts a replay when it accepts a replay request (outside ``REPLAY_HO
 cycles after its last replay ended), or when sequenced flits have stayed unacknowledged
 for ``REPLAY_TIMEOUT`` cycles with no advance of the acknowledgement. At the next flit
 boundary it sends a replay flit whose sequence field is one past the last acknowledged
-flit, then every unacknowledged flit again, verbatim, in order, and then goes on with new
-flits. A run cut short by the replay is completed after it, so new flits continue the
-sequence where it stood. A replay re-sends every flit from its first number to the last
-flit sent before it started, even when acknowledgements free some of them during the
-replay, and no new flit is written to the replay buffer until it ends. A replay request
-that arrives while a replay is in progress is ignored, as in the hold-off. A replay is sent even when no flit is unacknowledged, so that a
-discarding receiver can leave that state.
+flit, then every unacknowledged flit again, in order, and then goes on with new flits. A
+run cut short by the replay is completed after it, so new flits continue the sequence
+where it stood. A replay re-sends every flit from its first number to the last flit sent
+before it started, even when acknowledgements free some of them during the replay, and no
+new flit is written to the replay buffer until it ends. A replay is sent even when no flit
+is unacknowledged, so that a discarding receiver can leave that state.
+
+Re-sent data flits are sent verbatim. A re-sent normal control flit carries the sender's
+acknowledgement and replay request as they stand when it is sent again, not those of its
+first sending, and its CRC is computed again over the re-sent run and the flit. Its other
+fields are as first sent. The old acknowledgement must not be sent again, because a
+control flit can be re-sent long after its first sending. By then the other side's
+sequence numbers may have gone round the whole space, so that the old value lies among its
+unacknowledged flits again and would free flits that were never received.
+
+A replay request that arrives while a replay is in progress, or within ``REPLAY_HOLDOFF``
+cycles after it ended, is ignored, because the other side may have sent it before it
+accepted the replay flit. Such a request arrives at the latest just ahead of the first
+control flit that the other side sends after accepting the replay flit, and that flit is
+sent within ``ACK_INTERVAL``, since accepting a replay flit counts as an advance of the
+acknowledgement. The hold-off starts as the replay flit's second half enters the TX FIFO
+when nothing is re-sent, which is the shortest replay. It covers this loop, counted in
+cycles of 1.25 ns:
+
+========================================================================  ======
+Part of the loop                                                          Cycles
+========================================================================  ======
+TX FIFO with 14 halves ahead, pointer crossing, output register           20
+DIMM's ``ACK_INTERVAL`` at its largest (the 8-bit field of ``CONFIG``)    255
+input register, RX FIFO, parsing up to the acceptance check               12
+total                                                                     287
+========================================================================  ======
+
+``REPLAY_HOLDOFF`` is 320 cycles, which leaves 33 cycles for both PHYs and the DIMM's own
+pipeline. This specification does not bound those. If they take longer, a late request
+can still start a second replay, which costs time but loses nothing, since the receiver
+drops the flits it already has.
 
 The host stores every sequenced half-flit it sends in the replay buffer at address
 ``{sequence[6:0], half}`` and keeps each flit's control bit beside it, so that replayed
-flits carry the same ``phy_tx_control`` as the first time.
+flits carry the same ``phy_tx_control`` as the first time. The buffer keeps each flit as
+first sent, and a re-sent control flit gets its new fields and CRC on the way out.
 
 Initialization
 ~~~~~~~~~~~~~~

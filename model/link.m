@@ -12,6 +12,8 @@ const
   RESETS: 1;         -- host clk_core resets
   TOKENS: 2;
   READTAGS: 1;
+  FILLERS: 0;        -- 1 lets the DIMM send empty normal control flits
+  OLD_RESEND: 0;     -- 1 re-sends control flits with the acknowledgement of their first sending
 
 type
   side_t: enum {HOST, DIMM};
@@ -186,7 +188,7 @@ end;
 
 procedure pop(s: side_t);
 begin
-  for i: 0..CHAN-2 do
+  for i: 0..CHAN-1 do
     if i + 1 < chan[s].count then
       chan[s].flit[i] := chan[s].flit[i + 1];
     endif;
@@ -407,6 +409,11 @@ var d: 0..SEQ-1;
 begin
   d := distance(tx[s].acked, f.ack);
   if d >= 1 & d <= tx[s].count then
+    -- Flits from before a host reset are left out, as both sides start again after it.
+    if host.up & !dimm.echo then
+      assert d <= distance(tx[s].acked, add(rx[other(s)].expected, SEQ - 1))
+        "acknowledgement frees a flit that the other side has not accepted";
+    endif;
     tx[s].acked := f.ack;
     tx[s].count := tx[s].count - d;
     tidy(s);
@@ -647,6 +654,17 @@ ruleset s: side_t do
     sendnormal(s, false);
   end;
 
+  -- Empty normal control flits stand for the DIMM's responses in a long stream of traffic,
+  -- which the small script cannot produce. To keep the run short they are sent only while
+  -- a host flit is unacknowledged.
+  rule "DIMM sends an empty normal control flit"
+    FILLERS = 1 & s = DIMM & newflitallowed(s) & tx[s].runleft = 0 & !tx[s].close
+    & tx[s].count < WINDOW & !hasslot(s) & host.up & tx[HOST].count > 0
+  ==>
+  begin
+    sendnormal(s, false);
+  end;
+
   rule "send data flit"
     newflitallowed(s) & tx[s].runleft > 0
   ==>
@@ -694,11 +712,19 @@ ruleset s: side_t do
     if !tx[s].replaying then tx[s].holdoff := true; endif;
   end;
 
+  -- A re-sent normal control flit carries the acknowledgement and replay request as they
+  -- stand now. Data flits go again as they were.
   rule "re-send a flit"
     linkup(s) & tx[s].replaying & space(s) > 0
   ==>
+  var f: flit_t;
   begin
-    push(s, tx[s].buffer[tx[s].replayptr]);
+    f := tx[s].buffer[tx[s].replayptr];
+    if f.kind = NORMAL & OLD_RESEND = 0 then
+      f.ack := add(rx[s].expected, SEQ - 1);
+      f.replay := rx[s].replay;
+    endif;
+    push(s, f);
     tx[s].replayptr := add(tx[s].replayptr, 1);
     if tx[s].replayptr = tx[s].replayend then
       tx[s].replaying := false;
@@ -859,7 +885,7 @@ cover "initialization flit reaches a discarding DIMM"
   & !chan[HOST].flit[0].bad;
 
 cover "replay flit reaches the host inside a run"
-  host.up & rx[HOST].mode = INRUN & chan[DIMM].count > 0 & chan[DIMM].flit[0].kind = REPLAY;
+  NCMD < 2 | host.up & rx[HOST].mode = INRUN & chan[DIMM].count > 0 & chan[DIMM].flit[0].kind = REPLAY;
 
 cover "host drops re-sent flits that it already has"
   host.up & rx[HOST].skip > 0;
@@ -875,7 +901,14 @@ cover "both receivers discard at once"
   ERRORS < 2 | host.up & rx[HOST].mode = DISCARD & rx[DIMM].mode = DISCARD;
 
 cover "read and write outstanding at once"
-  host.up & host.read[0].valid & host.write.valid;
+  NCMD < 2 | host.up & host.read[0].valid & host.write.valid;
+
+cover "host re-sends a control flit whose first acknowledgement now lies past what it accepted"
+  FILLERS = 0 | host.up & tx[HOST].replaying & tx[HOST].buffer[tx[HOST].replayptr].kind = NORMAL
+  & distance(tx[DIMM].acked, tx[HOST].buffer[tx[HOST].replayptr].ack) >= 1
+  & distance(tx[DIMM].acked, tx[HOST].buffer[tx[HOST].replayptr].ack) <= tx[DIMM].count
+  & distance(tx[DIMM].acked, tx[HOST].buffer[tx[HOST].replayptr].ack)
+    > distance(tx[DIMM].acked, add(rx[HOST].expected, SEQ - 1));
 
 cover "stale DIMM flit reaches the host after its reset"
   RESETS = 0 | !host.up & host.epoch > 0 & chan[DIMM].count > 0 & chan[DIMM].flit[0].kind = NORMAL;

@@ -10,7 +10,7 @@
 module elara_ingress
   import elara_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic                                         clk,
   input  logic                                         clk_free,

@@ -2,7 +2,7 @@
 module elara_mc
   import elara_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 12
 ) (
   // clocks and resets
   input  logic         clk_core,

@@ -9,7 +9,7 @@ package elara_pkg;
   localparam int HALF_BITS       = 256;
   localparam int SEQ_BITS        = 8;
   localparam int REPLAY_FLITS    = 128;
-  localparam int REPLAY_HOLDOFF  = 64;
+  localparam int REPLAY_HOLDOFF  = 320;
   localparam int INIT_RETRY      = 1024;
   localparam int CREDIT_BITS     = 7;
   localparam int CREDIT_MAX      = 127;

@@ -3,7 +3,9 @@
 // acknowledge-only), or read back from the replay buffer. Which source owns the next
 // cycle is decided a cycle ahead, so pack_ready is a register. Stage A fills the sequence,
 // acknowledge and replay request fields and feeds the CRC, and stage B inserts the CRC,
-// writes the TX FIFO and stores each sequenced half in the replay buffer.
+// writes the TX FIFO and stores each sequenced half in the replay buffer. A re-sent control
+// flit leaves stage B with the current acknowledgement and replay request and its CRC
+// corrected for them.
 module elara_tx_framer (
   input  logic         clk,
   input  logic         rst,
@@ -58,6 +60,36 @@ module elara_tx_framer (
   localparam int RUN_LSB    = 176 + elara_pkg::TR_RUN_LSB;
   localparam int KIND_LSB   = 176 + elara_pkg::TR_KIND_LSB;
 
+  localparam int HOLDOFF_BITS = $clog2(elara_pkg::REPLAY_HOLDOFF + 1);
+
+  // CRC columns of the acknowledge and replay request bits of half 1. With a zero preset
+  // the CRC is linear in the message, and these bits are followed only by the rest of
+  // half 1, so changing them changes the CRC by the XOR of their columns.
+  function automatic logic [8:0][31:0] trailer_columns();
+    logic [31:0]      column;
+    logic [8:0][31:0] columns;
+    column  = elara_pkg::CRC_POLY;
+    columns = '0;
+    for (int i = 0; i < 256; i++) begin
+      if (i >= ACK_LSB && i <= REPLAY_BIT) begin
+        columns[i - ACK_LSB] = column;
+      end
+      column = {column[30:0], 1'b0} ^ (column[31] ? elara_pkg::CRC_POLY : 32'h0);
+    end
+    return columns;
+  endfunction
+
+  localparam logic [8:0][31:0] TRAILER_COLUMNS = trailer_columns();
+
+  function automatic logic [31:0] trailer_crc(logic [8:0] trailer);
+    logic [31:0] crc;
+    crc = '0;
+    for (int i = 0; i < 9; i++) begin
+      crc = crc ^ (trailer[i] ? TRAILER_COLUMNS[i] : 32'h0);
+    end
+    return crc;
+  endfunction
+
   // slot owners, decided a cycle ahead
   logic         gen_slot;
   logic         gen_half;
@@ -81,7 +113,7 @@ module elara_tx_framer (
   logic         replay_pending;
   logic         replaying;
   logic         replay_reading;
-  logic [6:0]   holdoff;
+  logic [HOLDOFF_BITS-1:0] holdoff;
   logic [15:0]  timeout_count;
   logic [15:0]  timeout_limit;
   logic [15:0]  replays;
@@ -99,11 +131,15 @@ module elara_tx_framer (
   logic         a_from_replay;
   logic [6:0]   a_sequence;
   logic [255:0] a_data;
+  logic [8:0]   a_trailer;
   logic         b_valid;
   logic         b_first;
   logic         b_control;
   logic         b_insert;
   logic         b_store;
+  logic         b_refresh;
+  logic [8:0]   b_trailer;
+  logic [31:0]  b_trailer_crc;
   logic [6:0]   b_sequence;
   logic [255:0] b_data;
   logic [31:0]  sequence_crc;
@@ -342,7 +378,7 @@ module elara_tx_framer (
       replay_pending <= 1'b0;
       replaying      <= 1'b0;
       replay_reading <= 1'b0;
-      holdoff        <= 7'd0;
+      holdoff        <= '0;
       timeout_count  <= 16'd0;
       replays        <= 16'd0;
       read_sequence  <= 8'd0;
@@ -354,7 +390,7 @@ module elara_tx_framer (
           replays <= replays + 16'd1;
         end
       end else if (!replay_pending && !replaying && link_up
-                   && (dimm_ack_valid && dimm_replay_request && holdoff == 7'd0
+                   && (dimm_ack_valid && dimm_replay_request && holdoff == '0
                        || timeout_count >= timeout_limit)) begin
         replay_pending <= 1'b1;
       end
@@ -371,9 +407,9 @@ module elara_tx_framer (
       end
 
       if (boundary && end_replay) begin
-        holdoff <= 7'(elara_pkg::REPLAY_HOLDOFF);
-      end else if (holdoff != 7'd0) begin
-        holdoff <= holdoff - 7'd1;
+        holdoff <= HOLDOFF_BITS'(elara_pkg::REPLAY_HOLDOFF);
+      end else if (holdoff != '0) begin
+        holdoff <= holdoff - 1'b1;
       end
 
       if (unacked == 8'd0 || ack_accept || replaying || replay_pending) begin
@@ -457,6 +493,7 @@ module elara_tx_framer (
       a_control     <= control_bits[read_sequence[6:0]];
       a_sequenced   <= 1'b0;
       a_from_replay <= 1'b1;
+      a_trailer     <= {rx_replay_request, rx_ack};
     end
   end
 
@@ -501,12 +538,15 @@ module elara_tx_framer (
 
   always_ff @(posedge clk) begin
     if (a_valid) begin
-      b_first    <= a_first;
-      b_control  <= a_control;
-      b_insert   <= a_control && !a_first && !a_from_replay;
-      b_store    <= a_sequenced;
-      b_sequence <= a_sequence;
-      b_data     <= a_from_replay ? replay_data : a_data;
+      b_first       <= a_first;
+      b_control     <= a_control;
+      b_insert      <= a_control && !a_first && !a_from_replay;
+      b_store       <= a_sequenced;
+      b_sequence    <= a_sequence;
+      b_data        <= a_from_replay ? replay_data : a_data;
+      b_refresh     <= a_from_replay && a_control && !a_first;
+      b_trailer     <= a_trailer;
+      b_trailer_crc <= trailer_crc(a_trailer);
     end
   end
 
@@ -514,10 +554,17 @@ module elara_tx_framer (
   assign txq_first   = b_first;
   assign txq_control = b_control;
 
+  // The replay buffer keeps the first sending, so the old trailer bits come from b_data.
+  // Only their columns are summed on this path. Those of the new bits were summed in stage A.
   always_comb begin
     txq_data = b_data;
     if (b_insert) begin
       txq_data[CRC_LSB +: 32] = insert_crc;
+    end
+    if (b_refresh) begin
+      txq_data[ACK_LSB +: 8]  = b_trailer[7:0];
+      txq_data[REPLAY_BIT]    = b_trailer[8];
+      txq_data[CRC_LSB +: 32] = b_data[CRC_LSB +: 32] ^ b_trailer_crc ^ trailer_crc(b_data[REPLAY_BIT:ACK_LSB]);
     end
   end
 
@@ -574,7 +621,7 @@ module elara_tx_framer (
   assign status_replaying = replay_pending || replaying;
   assign status_replays   = replays;
   assign txframe_busy     = !link_up || pack_valid || gen_slot || read_slot || a_valid || b_valid
-                         || replay_pending || replaying || holdoff != 7'd0 || ack_due || unacked != 8'd0
+                         || replay_pending || replaying || holdoff != '0 || ack_due || unacked != 8'd0
                          || outstanding != 9'd0 || decision_pending || responses_valid || dimm_ack_valid || ack_check_valid
                          || rx_ack_update;
 
