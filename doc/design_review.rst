@@ -300,7 +300,9 @@ after a reset). Rows marked open are not fixed in this design yet.
        bits. With the old rule the link model frees a DIMM flit the host has not
        accepted after one fault, because the model's delays are unbounded.
      - link model (``link_resend``, and ``link_resend_old`` with the old rule, which
-       fails), ``+test=link``
+       fails), ``+test=link`` (a 48-cycle link delay each way and three double
+       failures; it fails on the RTL of the first freeze with an acknowledgement that
+       goes back)
    * - C6
      - A younger write whose fetch started leaves ahead of an older write still waiting
        for a fetch buffer.
@@ -315,7 +317,9 @@ after a reset). Rows marked open are not fixed in this design yet.
      - ``REPLAY_HOLDOFF`` is 320 cycles, which covers the loop with ``ACK_INTERVAL`` at
        its largest (the interface specification, section Replay). The link model ends
        the hold-off after any number of steps, so its length affects only performance.
-     - link model (hold-off of any length), ``+test=link``
+     - link model (hold-off of any length), ``+test=link`` (the DIMM's last replay
+       request arrives 88 cycles after a replay ends and exactly one replay follows;
+       the RTL of the first freeze gave two)
    * - C8
      - The specification says every half-flit is taken from the fourth ``clk_rxphy``
        cycle after ``rst_rxphy_n`` ends. A probe on a copy of the RTL, with the bench's

@@ -48,6 +48,9 @@ module elara_dimm
   bit  latency_mode = 0;
   bit  verbose = 0;
 
+  // Cycles each way between the pins and the DIMM; changed only while the link is quiet
+  int  link_delay = 0;
+
   // host-side expectations for the checks below
   int  host_ack_interval = 32;
   int  host_replay_timeout = 512;
@@ -115,6 +118,9 @@ module elara_dimm
   int     stray_inits_sent = 0;
   int     stale_replay_flits = 0;
   int     resume_seq = -1;
+  int     refreshed_acks = 0;
+  int     refreshed_requests = 0;
+  real    host_resend_end_time = 0.0;
 
   // control flit and slot of the last command received for each tag, as 4 * flit + slot
   int     normal_flits_received = 0;
@@ -182,6 +188,7 @@ module elara_dimm
   bit          pending_cover_isolated = 0;
   bit          replay_pending = 0;
   int          replay_next = 0;
+  logic [31:0] replay_crc = CRC_PRESET;
   real         holdoff_until = 0.0;
   real         last_ack_advance = 0.0;
   bit          ack_due = 0;
@@ -228,6 +235,10 @@ module elara_dimm
   bit          wire_need_control = 0;
   int          wire_next_seq = -1;
   int          wire_max_seq = -1;
+  flit_t       wire_first [256] = '{default: 0};
+  bit          wire_first_valid [256] = '{default: 0};
+  logic [31:0] wire_crc = CRC_PRESET;
+  bit          wire_crc_known = 0;
   real         host_rise_time = 0.0;
   real         last_injection_time = -1.0e9;
   int          ack_watch_seq [$];
@@ -320,14 +331,45 @@ module elara_dimm
     return int'(queue[0].action);
   endfunction
 
+  // Link delay, one half-flit a cycle in each direction
+
+  typedef struct packed {
+    logic         valid;
+    logic         first;
+    logic         control;
+    logic [255:0] data;
+  } lane_t;
+
+  lane_t toward_dimm [$];
+  lane_t toward_host [$];
+  lane_t arriving;
+  lane_t sending;
+
   // Receiver: host to DIMM
 
   always @(posedge clk_txphy) begin
+    real wire_time;
+    lane_t pins;
+    pins.valid = phy_tx_valid;
+    pins.first = phy_tx_first;
+    pins.control = phy_tx_control;
+    pins.data = phy_tx_data;
+    toward_dimm.push_back(pins);
+    while (toward_dimm.size() > link_delay + 1) begin
+      void'(toward_dimm.pop_front());
+    end
+    // Popped in an if, because Verilator 5.046 gives zero for a conditional
+    // expression whose arm pops a queue of this width
+    arriving = '0;
+    if (toward_dimm.size() > link_delay) begin
+      arriving = toward_dimm.pop_front();
+    end
+    wire_time = $realtime - link_delay * tx_period;
     host_cycle++;
-    if (phy_tx_valid) begin
+    if (arriving.valid) begin
       host_idle_cycles = 0;
       host_valid_halves++;
-      if (!phy_tx_control) begin
+      if (!arriving.control) begin
         host_data_halves++;
       end
     end else begin
@@ -335,23 +377,23 @@ module elara_dimm
     end
 
     // the wire as the host drove it, before any injected fault
-    if (phy_tx_valid && phy_tx_first) begin
-      raw_half0 = phy_tx_data;
-      raw_control0 = phy_tx_control;
-      raw_half0_time = $realtime;
+    if (arriving.valid && arriving.first) begin
+      raw_half0 = arriving.data;
+      raw_control0 = arriving.control;
+      raw_half0_time = wire_time;
       raw_have_half0 = 1;
-    end else if (phy_tx_valid && raw_have_half0) begin
+    end else if (arriving.valid && raw_have_half0) begin
       raw_have_half0 = 0;
-      wire_track({phy_tx_data, raw_half0}, raw_control0, raw_half0_time);
+      wire_track({arriving.data, raw_half0}, raw_control0, raw_half0_time);
     end else begin
       raw_have_half0 = 0;
     end
 
     drop_action = -1;
-    if (phy_tx_valid && phy_tx_first && inject_host.size() > 0 &&
+    if (arriving.valid && arriving.first && inject_host.size() > 0 &&
         (inject_host[0].action == DO_DROP_FIRST || inject_host[0].action == DO_DROP_SECOND) &&
-        (inject_host[0].pick == PICK_ANY || (inject_host[0].pick == PICK_DATA && !phy_tx_control) ||
-         (inject_host[0].pick == PICK_CONTROL && phy_tx_control))) begin
+        (inject_host[0].pick == PICK_ANY || (inject_host[0].pick == PICK_DATA && !arriving.control) ||
+         (inject_host[0].pick == PICK_CONTROL && arriving.control))) begin
       if (inject_host[0].skip > 0) begin
         inject_host[0].skip--;
       end else begin
@@ -361,7 +403,7 @@ module elara_dimm
       end
     end
 
-    if (phy_tx_valid && phy_tx_first) begin
+    if (arriving.valid && arriving.first) begin
       if (rx_have_half0) begin
         rx_have_half0 = 0;
         framing_error("half 0 followed by another half 0");
@@ -369,13 +411,13 @@ module elara_dimm
       if (drop_action == int'(DO_DROP_FIRST)) begin
         rx_have_half0 = 0;
       end else begin
-        rx_half0 = phy_tx_data;
-        rx_control0 = phy_tx_control;
-        rx_half0_time = $realtime;
+        rx_half0 = arriving.data;
+        rx_control0 = arriving.control;
+        rx_half0_time = wire_time;
         rx_have_half0 = 1;
         drop_next_second = drop_action == int'(DO_DROP_SECOND);
       end
-    end else if (phy_tx_valid) begin
+    end else if (arriving.valid) begin
       if (!rx_have_half0) begin
         framing_error("half 1 without its half 0");
       end else if (drop_next_second) begin
@@ -384,10 +426,10 @@ module elara_dimm
         framing_error("half 0 followed by a gap (half 1 dropped)");
       end else begin
         rx_have_half0 = 0;
-        if (phy_tx_control != rx_control0 && !host_window) begin
+        if (arriving.control != rx_control0 && !host_window) begin
           fail("phy_tx_control differs between the halves of a flit");
         end
-        receive_flit({phy_tx_data, rx_half0}, rx_control0, rx_half0_time);
+        receive_flit({arriving.data, rx_half0}, rx_control0, rx_half0_time);
       end
     end else if (rx_have_half0) begin
       rx_have_half0 = 0;
@@ -475,7 +517,8 @@ module elara_dimm
     if (resync) begin
       if (arrival != expected) begin
         if (accepted_valid[arrival] && action < 0 &&
-            (accepted_flit[arrival] !== f || accepted_control[arrival] != control)) begin
+            (resent_fields(accepted_flit[arrival], control) !== resent_fields(f, control) ||
+             accepted_control[arrival] != control)) begin
           fail($sformatf("re-sent flit %0d differs from the flit first accepted", arrival));
         end
         arrival = (arrival + 1) & 255;
@@ -519,6 +562,17 @@ module elara_dimm
   endfunction
 
   int injected_bit = 0;
+
+  // The fields a re-sent flit keeps from its first sending: all of a data flit, and all
+  // of a control flit but its acknowledgement, replay request and CRC
+  function automatic flit_t resent_fields(flit_t f, bit control);
+    if (control) begin
+      f = zero_crc(f);
+      f[TRAILER_LSB + TR_ACK_LSB +: 8] = '0;
+      f[TRAILER_LSB + TR_REPLAY_REQ] = 1'b0;
+    end
+    return f;
+  endfunction
 
   function automatic void check_host_format(flit_t f, bit normal);
     int writes;
@@ -829,9 +883,10 @@ module elara_dimm
       wire_run_left = -1;
       wire_need_control = 0;
       wire_next_seq = -1;
+      wire_crc_known = 0;
       return;
     end
-    if (control) begin
+    if (control && get_rr(f)) begin
       host_request_flit_time = $realtime;
     end
     if (control && kind != KIND_NORMAL) begin
@@ -858,6 +913,11 @@ module elara_dimm
           wire_run_left = -1;
           wire_need_control = 0;
           wire_next_seq = get_seq(f);
+          wire_crc = CRC_PRESET;
+          wire_crc_known = 1;
+          if (wire_max_seq < 0 || seq_diff(wire_max_seq, get_seq(f)) >= 128) begin
+            host_resend_end_time = $realtime;
+          end
           host_ack_seen(get_ack(f));
           host_request_seen(get_rr(f));
         end
@@ -882,6 +942,11 @@ module elara_dimm
           wire_need_control = 0;
           wire_next_seq = 0;
           wire_max_seq = -1;
+          wire_crc = CRC_PRESET;
+          wire_crc_known = 1;
+          for (int i = 0; i < 256; i++) begin
+            wire_first_valid[i] = 0;
+          end
           host_request = 0;
           host_ack = 255;
         end
@@ -915,9 +980,22 @@ module elara_dimm
     end
     host_in_run = wire_run_left > 0;
     if (seq < 0) begin
+      wire_crc_known = 0;
       return;
     end
     wire_next_seq = (seq + 1) & 255;
+
+    // every normal control flit's CRC covers the run before it and the flit itself
+    if (control) begin
+      if (wire_crc_known && get_crc(f) != crc_flit(wire_crc, zero_crc(f))) begin
+        fail($sformatf("host control flit %0d carries a CRC that does not cover the run before it and the flit",
+                       seq));
+      end
+      wire_crc = CRC_PRESET;
+      wire_crc_known = 1;
+    end else begin
+      wire_crc = crc_flit(wire_crc, f);
+    end
 
     // first sending of a sequenced flit
     if (wire_max_seq < 0 || (seq_diff(seq, wire_max_seq) >= 1 && seq_diff(seq, wire_max_seq) <= 127)) begin
@@ -934,10 +1012,42 @@ module elara_dimm
         host_ack_seen(get_ack(f));
         host_request_seen(get_rr(f));
       end
+      wire_first[seq] = f;
+      wire_first_valid[seq] = 1;
+    end else begin
+      resent_seen(f, control, seq);
     end
   endfunction
 
+  // A re-sent flit is its first sending again, except that a control flit carries the
+  // acknowledgement and replay request of now
+  function automatic void resent_seen(flit_t f, bit control, int seq);
+    if (seq_diff(seq, wire_max_seq) == 0) begin
+      host_resend_end_time = $realtime;
+    end
+    if (wire_first_valid[seq] && resent_fields(f, control) !== resent_fields(wire_first[seq], control)) begin
+      fail($sformatf("host flit %0d was re-sent with other contents than its first sending", seq));
+    end
+    if (!control) begin
+      return;
+    end
+    if (wire_first_valid[seq] && get_ack(f) != get_ack(wire_first[seq])) begin
+      refreshed_acks++;
+    end
+    if (wire_first_valid[seq] && get_rr(f) != get_rr(wire_first[seq])) begin
+      refreshed_requests++;
+    end
+    host_ack_seen(get_ack(f));
+    host_request_seen(get_rr(f));
+  endfunction
+
   function automatic void host_ack_seen(logic [7:0] ack);
+    if (seq_diff(host_ack, ack) >= 1 && seq_diff(host_ack, ack) < 128) begin
+      fail($sformatf("the host's acknowledgement went back from %0d to %0d", host_ack, ack));
+    end else if (seq_diff(ack, host_ack) > seq_diff(tx_seq - 1, host_ack)) begin
+      fail($sformatf("the host acknowledged %0d after %0d, beyond the last flit %0d that the DIMM has sent",
+                     ack, host_ack, (tx_seq - 1) & 255));
+    end
     host_ack = ack;
     while (ack_watch_seq.size() > 0 && seq_diff(ack, ack_watch_seq[0]) <= 127) begin
       void'(ack_watch_seq.pop_front());
@@ -955,7 +1065,7 @@ module elara_dimm
       host_rise_time = $realtime;
     end
     if (!rr && host_request) begin
-      if (last_replay_sent_time < host_rise_time - 60.0 * tx_period) begin
+      if (last_replay_sent_time < host_rise_time - (60 + 2 * link_delay) * tx_period) begin
         fail("the host cleared its replay request without receiving a replay flit");
       end
     end
@@ -989,6 +1099,7 @@ module elara_dimm
     wire_need_control = 0;
     wire_next_seq = -1;
     wire_max_seq = -1;
+    wire_crc_known = 0;
     host_request = 0;
     host_token_valid = 0;
     host_inits_since_reset = 0;
@@ -1017,9 +1128,9 @@ module elara_dimm
 
     // acknowledgement time limit of the host
     if (check_host_acks && ack_watch_time.size() > 0 &&
-        $realtime - ack_watch_time[0] > (host_ack_interval + 48) * rx_period) begin
+        $realtime - ack_watch_time[0] > (host_ack_interval + 48 + 2 * link_delay) * rx_period) begin
       fail($sformatf("the host did not acknowledge control flit %0d within %0d cycles",
-                     ack_watch_seq[0], host_ack_interval + 48));
+                     ack_watch_seq[0], host_ack_interval + 48 + 2 * link_delay));
       ack_watch_seq.delete();
       ack_watch_time.delete();
     end
@@ -1061,13 +1172,32 @@ module elara_dimm
     end else begin
       start_flit();
     end
+
+    toward_host.push_back(sending);
+    while (toward_host.size() > link_delay + 1) begin
+      void'(toward_host.pop_front());
+    end
+    if (toward_host.size() > link_delay) begin
+      lane_t lane;
+      lane = toward_host.pop_front();
+      phy_rx_valid <= lane.valid;
+      phy_rx_first <= lane.first;
+      phy_rx_control <= lane.control;
+      if (lane.valid) begin
+        phy_rx_data <= lane.data;
+      end
+    end else begin
+      phy_rx_valid <= 1'b0;
+      phy_rx_first <= 1'b0;
+      phy_rx_control <= 1'b0;
+    end
   end
 
   function automatic void drive_half(logic [255:0] data, bit first, bit control);
-    phy_rx_valid <= 1'b1;
-    phy_rx_first <= first;
-    phy_rx_control <= control;
-    phy_rx_data <= data;
+    sending.valid = 1'b1;
+    sending.first = first;
+    sending.control = control;
+    sending.data = data;
     dimm_idle_cycles = 0;
     busy_cycles++;
     dimm_valid_halves++;
@@ -1077,9 +1207,7 @@ module elara_dimm
   endfunction
 
   function automatic void drive_idle();
-    phy_rx_valid <= 1'b0;
-    phy_rx_first <= 1'b0;
-    phy_rx_control <= 1'b0;
+    sending = '0;
     dimm_idle_cycles++;
     busy_cycles = 0;
   endfunction
@@ -1156,7 +1284,7 @@ module elara_dimm
       second_half = on_wire[511:256];
       second_control = out.control;
       second_drop = action == int'(DO_LOSE) || action == int'(DO_DROP_SECOND);
-      flit_half0_time = $realtime + rx_period;
+      flit_half0_time = $realtime + (1 + link_delay) * rx_period;
       if (action == int'(DO_LOSE) || action == int'(DO_DROP_FIRST)) begin
         drive_idle();
       end else begin
@@ -1170,7 +1298,7 @@ module elara_dimm
   function automatic void flit_sent(real half1_drive_time);
     real half1_time;
     logic [1:0] kind;
-    half1_time = half1_drive_time + rx_period;
+    half1_time = half1_drive_time + (1 + link_delay) * rx_period;
     kind = get_kind(out.flit);
     if (verbose) begin
       $display("%0.3f dimm %s seq %0d ack %0d rr %0d run %0d%s", half1_drive_time, kind_name(out.control, kind),
@@ -1241,6 +1369,7 @@ module elara_dimm
       end
       wire_out_run_left = sent[last_acked].normal ? int'(get_run(sent[last_acked].flit)) : 0;
       wire_out_close = 0;
+      replay_crc = CRC_PRESET;
       build_unsequenced(KIND_REPLAY, replay_next);
       return 1;
     end
@@ -1252,6 +1381,11 @@ module elara_dimm
         out.sequenced = 1;
         out.normal = sent[replay_next].normal;
         out.seq = replay_next;
+        if (out.normal) begin
+          refresh_control();
+        end else begin
+          replay_crc = crc_flit(replay_crc, out.flit);
+        end
         replay_next = (replay_next + 1) & 255;
         note_wire_out();
         return 1;
@@ -1340,6 +1474,20 @@ module elara_dimm
       sent[i].intact_once = 0;
       sent[i].normal = 0;
     end
+  endfunction
+
+  // A re-sent control flit carries the acknowledgement and replay request of now, and a
+  // CRC over the re-sent run and itself
+  function automatic void refresh_control();
+    flit_t f;
+    f = out.flit;
+    last_ack_sent = ack_to_send();
+    acks_sent[last_ack_sent] = 1;
+    f[TRAILER_LSB + TR_ACK_LSB +: 8] = 8'(last_ack_sent);
+    f[TRAILER_LSB + TR_REPLAY_REQ] = request;
+    out.flit = with_crc(f, crc_flit(replay_crc, zero_crc(f)));
+    replay_crc = CRC_PRESET;
+    ack_due = 0;
   endfunction
 
   function automatic int current_ack();

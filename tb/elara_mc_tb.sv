@@ -6,7 +6,7 @@ module elara_mc_tb;
 
   localparam logic [3:0]  NODE_ID = 4'd6;
   localparam logic [3:0]  BENCH_NODE = 4'd1;
-  localparam int          QUEUE_DEPTH = 16;
+  localparam int          QUEUE_DEPTH = 12;
   localparam logic [31:0] CONFIG_RESET = {CONFIG_REPLAY_TIMEOUT_RESET, CONFIG_ACK_INTERVAL_RESET, 7'd0,
                                           CONFIG_GATE_RESET};
 
@@ -1129,6 +1129,14 @@ module elara_mc_tb;
   task automatic disturbed();
     last_disturb_time = $realtime;
     dimm.disturb();
+  endtask
+
+  // The link delay changes only while both directions are idle, once the old delay has drained
+  task automatic set_link_delay(int delay);
+    wait_quiet();
+    cycles(2 * dimm.link_delay + 8);
+    dimm.link_delay = delay;
+    disturbed();
   endtask
 
   // Resets, each asserted between edges of its clock

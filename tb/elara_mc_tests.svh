@@ -227,6 +227,22 @@
       end
     end
 
+    // A cancel of an idle tag, then a speculative read with that tag, which waits in the
+    // queue behind a write of its line. The cancel came first and is ignored at every spacing.
+    for (int d = 0; d < 4; d++) begin
+      logic [33:0] addr;
+      longint cancelled_before;
+      addr = traffic_addr();
+      cancelled_before = elara_reference::board.reads_cancelled;
+      queue_write(6'(40 + d), addr, '1, 40, 0, 0);
+      schedule_cancel(cycle + 3, 7'(20 + d));
+      queue_read(7'(20 + d), addr, 1, -1, cycle + 3 + d);
+      wait_quiet();
+      if (elara_reference::board.reads_cancelled != cancelled_before) begin
+        fail($sformatf("a cancel %0d cycles ahead of its read cancelled it", d));
+      end
+    end
+
     // many speculative reads with random cancels
     traffic.read_percent = 100;
     traffic.spec_percent = 80;
@@ -544,6 +560,92 @@
       if (dimm.stray_inits_sent != sent_before + 1) begin
         fail("the DIMM did not send its initialization flit while the link was up");
       end
+    end
+
+    // Review case C5: both directions fail at once with a round trip of over 96 cycles.
+    // The host re-sends control flits long after their first sending, and each must carry
+    // the acknowledgement and replay request of its re-sending. The DIMM model checks that
+    // the host's acknowledgement never goes back and frees nothing the host did not receive.
+    begin
+      int refreshed;
+      int requests;
+      set_link_delay(48);
+      refreshed = dimm.refreshed_acks;
+      requests = dimm.refreshed_requests;
+      traffic.read_percent = 60;
+      traffic.offer_percent = 100;
+      traffic.queue_limit = 4;
+      for (int i = 0; i < 3; i++) begin
+        extra_toward_host.push_back('{pick: PICK_NORMAL, action: DO_CORRUPT, skip: i, tag: 0, bit_index: 200 + i});
+        inject_step(0, PICK_NORMAL, DO_CORRUPT, 1, 4, 1, 4, "C5, both directions fail with a long round trip");
+      end
+      set_link_delay(0);
+
+      // The DIMM holds back its acknowledgement under a stream of reads until the host
+      // times out. The host then re-sends control flits first sent so long ago that the
+      // DIMM has sent over 256 flits since, and an old acknowledgement would fall among
+      // the DIMM's unacknowledged flits.
+      begin
+        int replays;
+        int waited;
+        ring_write(REG_CONFIG, config_value(1, 32, 1100));
+        set_dimm_expectations();
+        traffic.read_percent = 100;
+        replays = dimm.host_replays;
+        dimm.ack_freeze = 1;
+        traffic_on = 1;
+        waited = 0;
+        while (dimm.host_replays == replays && waited < 4000) begin
+          cycles(1);
+          waited++;
+        end
+        cycles(300);
+        dimm.ack_freeze = 0;
+        traffic_on = 0;
+        wait_quiet();
+        if (dimm.host_replays == replays) begin
+          fail("C5: the host did not time out while the DIMM held back its acknowledgement");
+        end
+        ring_write(REG_CONFIG, CONFIG_RESET);
+        set_dimm_expectations();
+      end
+      $display("note: C5: %0d re-sent host control flits carried a newer acknowledgement, %0d another replay request",
+               dimm.refreshed_acks - refreshed, dimm.refreshed_requests - requests);
+      if (dimm.refreshed_acks == refreshed || dimm.refreshed_requests == requests) begin
+        fail("C5: no re-sent host control flit needed a newer acknowledgement and replay request");
+      end
+      traffic.read_percent = 50;
+      traffic.offer_percent = 30;
+      traffic.queue_limit = 2;
+    end
+
+    // Review case C7: with the same round trip the DIMM's replay request reaches the host
+    // long after the replay it asked for has ended, and must start no second replay
+    begin
+      logic [31:0] earlier;
+      logic [31:0] later;
+      int replays;
+      real late;
+      set_link_delay(48);
+      status_read(REG_LINK_ERRORS, earlier);
+      replays = dimm.host_replays;
+      dimm.inject_host.push_back('{pick: PICK_WRITE_CONTROL, action: DO_CORRUPT, skip: 0, tag: 0, bit_index: 90});
+      queue_write(6'(free_write_tag()), traffic_addr(), '1, 0, 0, 0);
+      wait_quiet();
+      status_read(REG_LINK_ERRORS, later);
+
+      // last request at the host's pins, from the end of the host's replay there
+      late = (dimm.last_request_sent_time - dimm.host_resend_end_time) / period + 2.0 * dimm.link_delay;
+      $display("note: C7: the DIMM's last replay request reached the host %0.1f cycles after the replay ended", late);
+      if (late < 8.0 || late > REPLAY_HOLDOFF - 40) begin
+        fail($sformatf("C7: the late replay request came %0.1f cycles after the replay, not within 8 to %0d",
+                       late, REPLAY_HOLDOFF - 40));
+      end
+      if (dimm.host_replays != replays + 1 || later[31:16] != earlier[31:16] + 1) begin
+        fail($sformatf("C7: one corrupted flit and a late replay request gave %0d host replays (LINK_ERRORS %0d)",
+                       dimm.host_replays - replays, later[31:16] - earlier[31:16]));
+      end
+      set_link_delay(0);
     end
 
     // random faults under heavier traffic
