@@ -333,3 +333,51 @@ after a reset). Rows marked open are not fixed in this design yet.
      - ``+test=resets`` (a flit in the sixth cycle after a quiet ``clk_rxphy`` reset,
        with no link error or replay); it catches a restart two or more cycles longer,
        not one
+
+Review of the link change
+-------------------------
+
+The change for cases C5 and C7 (refreshed fields in re-sent control flits, and the longer
+hold-off) was reviewed once more by a reviewer given the requirements, the plan and the
+changed interface specification. It worked sequence wrap with 128 flits outstanding, a
+replay inside a data run, the CRC correction against a full recomputation (200 random
+cases), stale replay requests, a request lost in one direction and a ``clk_core`` reset in
+the middle of a replay, and found them sound. It found the three cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - After two errors the DIMM replays flits the host already has and, during that
+       replay, accepts new host flits. Its re-sent control flits carry the new
+       acknowledgement, the host drops them, and the DIMM model counted them as the
+       control flit it owed, so the host timed out and replayed for nothing.
+     - minor
+     - Rule 4 of Sending now says that a re-sent control flit does not count as the
+       control flit owed. The host's framer already kept the duty; the DIMM model now
+       does too.
+     - ``+test=link``
+   * - K2
+     - The 320-cycle hold-off counts the DIMM's acknowledgement interval at 255 cycles,
+       the largest value of the host's own field, but nothing bounded the DIMM's. A DIMM
+       that answers after 400 cycles starts a second, useless replay.
+     - minor
+     - The specification (section Replay) requires the DIMM to send a control flit
+       within 255 cycles of accepting a replay flit, and states the 33 cycles left for
+       the PHYs and the DIMM's pipeline as an assumption.
+     - none (a requirement on the DIMM)
+   * - K3
+     - The cycle that ends a replay and the point at which a request arrives were not
+       defined, so a request 310 to 330 cycles after a replay had no single required
+       outcome.
+     - minor
+     - Both points are defined in section Replay, and a request within the last 33
+       cycles of the hold-off may or may not start a second replay. Both are correct,
+       since a second replay loses nothing.
+     - ``+test=link`` (a request 88 cycles after a replay, well inside the hold-off)

@@ -342,9 +342,10 @@ Sending
 4. A side whose acknowledgement has advanced, or whose replay request is set, and which
    has not sent a control flit since, sends one within ``ACK_INTERVAL`` cycles: a normal
    control flit if it has one to send, else an acknowledge-only flit. Accepting a replay
-   flit counts as an advance of the acknowledgement. While its replay request is set, a side
-   sends a control flit carrying it at least every ``ACK_INTERVAL`` cycles, until it accepts
-   a replay flit.
+   flit counts as an advance of the acknowledgement. A re-sent control flit does not count
+   as a control flit sent here, because a receiver that already has it drops it with its
+   acknowledgement. While its replay request is set, a side sends a control flit carrying
+   it at least every ``ACK_INTERVAL`` cycles, until it accepts a replay flit.
 5. While the link is up and the side has anything outstanding (the host: a read or write
    sent and not answered, or a sequenced flit not acknowledged), a side that has no other
    flit ready sends an acknowledge-only flit rather than leave the bus idle. A side with
@@ -424,9 +425,15 @@ total                                                                     287
 ========================================================================  ======
 
 ``REPLAY_HOLDOFF`` is 320 cycles, which leaves 33 cycles for both PHYs and the DIMM's own
-pipeline. This specification does not bound those. If they take longer, a late request
-can still start a second replay, which costs time but loses nothing, since the receiver
-drops the flits it already has.
+pipeline. The DIMM must therefore send a control flit within 255 cycles of accepting a
+replay flit, whatever its own acknowledgement interval, and the 33 cycles for the PHYs and
+the DIMM's pipeline are an assumption of this specification, not a bound it sets. A replay
+ends in the cycle the second half of its last re-sent flit (or of the replay flit, when
+nothing is re-sent) enters the TX FIFO, and the hold-off counts from that cycle. A request
+counts from the cycle in which the control flit that carries it passes the acceptance
+check. A request that arrives within those 33 cycles of the end of the hold-off may or may
+not start a second replay. Either outcome is correct, because a second replay costs time
+but loses nothing, since the receiver drops the flits it already has.
 
 The host stores every sequenced half-flit it sends in the replay buffer at address
 ``{sequence[6:0], half}`` and keeps each flit's control bit beside it, so that replayed

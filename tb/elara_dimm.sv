@@ -1477,7 +1477,8 @@ module elara_dimm
   endfunction
 
   // A re-sent control flit carries the acknowledgement and replay request of now, and a
-  // CRC over the re-sent run and itself
+  // CRC over the re-sent run and itself. It leaves an acknowledgement owed, because a
+  // host that already has the flit drops it.
   function automatic void refresh_control();
     flit_t f;
     f = out.flit;
@@ -1487,7 +1488,6 @@ module elara_dimm
     f[TRAILER_LSB + TR_REPLAY_REQ] = request;
     out.flit = with_crc(f, crc_flit(replay_crc, zero_crc(f)));
     replay_crc = CRC_PRESET;
-    ack_due = 0;
   endfunction
 
   function automatic int current_ack();
