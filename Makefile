@@ -54,18 +54,18 @@ $(STAMPS)/scan: $(STAMPS)/pdn FORCE
 	$(call stamp,$@,flow/scan.tcl $(SETTINGS) $<)
 $(STAMPS)/place: $(STAMPS)/scan FORCE
 	$(call stamp,$@,flow/place.tcl $(SETTINGS) $(SDC_FILES) $<)
-$(STAMPS)/chains: $(STAMPS)/place FORCE
-	$(call stamp,$@,flow/chains.tcl $(SETTINGS) $(SDC_FILES) $<)
-$(STAMPS)/cts: $(STAMPS)/chains FORCE
+$(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call stamp,$@,flow/cts.tcl $(SETTINGS) $(SDC_FILES) $<)
-$(STAMPS)/timing: $(STAMPS)/cts FORCE
+$(STAMPS)/chains: $(STAMPS)/cts FORCE
+	$(call stamp,$@,flow/chains.tcl $(SETTINGS) $(SDC_FILES) $<)
+$(STAMPS)/timing: $(STAMPS)/chains FORCE
 	$(call stamp,$@,flow/timing.tcl $(SETTINGS) $(SDC_FILES) $<)
 $(STAMPS)/groute: $(STAMPS)/timing FORCE
 	$(call stamp,$@,flow/groute.tcl $(SETTINGS) $(SDC_FILES) $<)
 $(STAMPS)/route: $(STAMPS)/groute FORCE
 	$(call stamp,$@,flow/route.tcl $(SETTINGS) $<)
 $(STAMPS)/eco: $(STAMPS)/route FORCE
-	$(call stamp,$@,flow/eco.tcl $(SETTINGS) $(SDC_FILES) $<)
+	$(call stamp,$@,flow/eco.tcl flow/parasitics.tcl $(SETTINGS) $(SDC_FILES) $<)
 $(STAMPS)/final: $(STAMPS)/eco FORCE
 	$(call stamp,$@,flow/final.tcl $(SETTINGS) $(if $(filter 1,$(ECO)),$<,$(STAMPS)/route),FINAL_INPUT=$(FINAL_INPUT))
 
@@ -108,16 +108,18 @@ $(FLOW_BUILD)/6_place.odb: $(STAMPS)/place $(FLOW_BUILD)/5_scan.odb
 # more threads (ROUTE_THREADS) when the machine is otherwise quiet.
 ROUTE_THREADS ?= $(THREADS)
 .PHONY: chains cts timing groute route eco final gds
-chains: $(FLOW_BUILD)/7_chains.odb
-$(FLOW_BUILD)/7_chains.odb: $(STAMPS)/chains $(FLOW_BUILD)/6_place.odb
-	$(OPENROAD_RUN) -log $(FLOW_BUILD)/7_chains.log flow/chains.tcl > /dev/null
+# Scan chains follow the clock trees, so that a chain steps from flop to flop
+# on one leaf wherever it can.
+cts: $(FLOW_BUILD)/7_cts.odb
+$(FLOW_BUILD)/7_cts.odb: $(STAMPS)/cts $(FLOW_BUILD)/6_place.odb
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/7_cts.log flow/cts.tcl > /dev/null
 
-cts: $(FLOW_BUILD)/8_cts.odb
-$(FLOW_BUILD)/8_cts.odb: $(STAMPS)/cts $(FLOW_BUILD)/7_chains.odb
-	$(OPENROAD_RUN) -log $(FLOW_BUILD)/8_cts.log flow/cts.tcl > /dev/null
+chains: $(FLOW_BUILD)/8_chains.odb
+$(FLOW_BUILD)/8_chains.odb: $(STAMPS)/chains $(FLOW_BUILD)/7_cts.odb
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/8_chains.log flow/chains.tcl > /dev/null
 
 timing: $(FLOW_BUILD)/9_timing.odb
-$(FLOW_BUILD)/9_timing.odb: $(STAMPS)/timing $(FLOW_BUILD)/8_cts.odb
+$(FLOW_BUILD)/9_timing.odb: $(STAMPS)/timing $(FLOW_BUILD)/8_chains.odb
 	TIMING_MODE=func $(OPENROAD_RUN) -log $(FLOW_BUILD)/9_timing.func.log flow/timing.tcl > /dev/null
 	TIMING_MODE=shift $(OPENROAD_RUN) -log $(FLOW_BUILD)/9_timing.shift.log flow/timing.tcl > /dev/null
 
@@ -130,16 +132,19 @@ $(FLOW_BUILD)/11_route.odb: $(STAMPS)/route $(FLOW_BUILD)/10_groute.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 	  -log $(FLOW_BUILD)/11_route.log flow/route.tcl > /dev/null
 
-# The ECO repairs what is left on extracted parasitics and routes the changes.
+# The ECO repairs the hold that is left on extracted parasitics and routes
+# the changes, in three sessions: plan, edit and route, check.
 eco: $(FLOW_BUILD)/12_eco.odb
 $(FLOW_BUILD)/12_eco.odb: $(STAMPS)/eco $(FLOW_BUILD)/11_route.odb
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+	ECO_PHASE=plan $(OPENROAD_RUN) -log $(FLOW_BUILD)/12_eco.plan.log flow/eco.tcl > /dev/null
+	ECO_PHASE=edit THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 	  -log $(FLOW_BUILD)/12_eco.log flow/eco.tcl > /dev/null
+	ECO_PHASE=check $(OPENROAD_RUN) -log $(FLOW_BUILD)/12_eco.check.log flow/eco.tcl > /dev/null
+	@grep -E "^(After the ECO|ECO CHECK)" $(FLOW_BUILD)/12_eco.check.log
 
-# ECO=1 puts the ECO stage before fill; ECO=0, the default while that stage
-# stops with RSZ-0074 on a routed database (run eco-1), fills the routed
+# ECO=1, the default, puts the ECO stage before fill; ECO=0 fills the routed
 # database as it is.
-ECO ?= 0
+ECO ?= 1
 FINAL_INPUT := $(if $(filter 1,$(ECO)),12_eco,11_route)
 final: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/final.odb: $(STAMPS)/final $(FLOW_BUILD)/$(FINAL_INPUT).odb
@@ -168,13 +173,73 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 scan-sim: $(FLOW_BUILD)/final.odb
 	python3 scripts/scan_shift_sim.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
 
-CLOCK_CORNERS ?= SS FF
+# Each corner's report is written to clock_report.CORNER.txt, for a release to
+# keep. The clock-pin slew is judged in the TT report, where sign-off sets its
+# limit.
+CLOCK_CORNERS ?= SS FF TT
 CLOCK_DB ?= $(FLOW_BUILD)/final.odb
 clock-report: $(CLOCK_DB)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  DB=$(CLOCK_DB) CORNER=$$corner $(OPENROAD_RUN) -log $(FLOW_BUILD)/clock_report.$$corner.log scripts/clock_report.tcl > /dev/null || status=1; \
-	  grep -E "^(PASS|FAIL|CLOCK REPORT)|^ " $(FLOW_BUILD)/clock_report.$$corner.log; \
+	  rm -f $(FLOW_BUILD)/clock_report.$$corner.txt; \
+	  DB=$(CLOCK_DB) CORNER=$$corner REPORT=$(FLOW_BUILD)/clock_report.$$corner.txt \
+	    $(OPENROAD_RUN) -log $(FLOW_BUILD)/clock_report.$$corner.log scripts/clock_report.tcl > /dev/null || status=1; \
+	  cat $(FLOW_BUILD)/clock_report.$$corner.txt || status=1; \
 	done; exit $$status
+
+# Hand-off views
+# Built from the final database into VIEWS_DIR, and each read back by the
+# tool that consumes it: a view that can't be read fails the target. The
+# Liberty models are written one corner a session, because a session with
+# several corners gives the fast model the slow clock-to-output. The timing
+# sessions are independent, so make -j2 runs them two at a time.
+VIEWS_DIR ?= build/views
+VIEW_LOGS := $(VIEWS_DIR)/logs
+VIEW_BASE := $(VIEWS_DIR)/$(DESIGN)
+STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit
+VIEW_FILES := $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).physical.v $(VIEW_BASE).spef \
+  $(VIEW_BASE).func.SS.lib $(VIEW_BASE).func.FF.lib \
+  $(foreach mode,func shift,$(VIEW_BASE).$(mode).sdc $(VIEW_BASE).$(mode).budget.sdc)
+.PHONY: views
+views: $(VIEW_FILES)
+	$(MAKE) views-check
+
+$(VIEW_BASE).gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(VIEW_LOGS)
+	cp $< $@
+
+$(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).physical.v $(VIEW_BASE).spef &: $(FLOW_BUILD)/final.odb scripts/views.tcl
+	@mkdir -p $(VIEW_LOGS)
+	DB=$< VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD_RUN) -log $(VIEW_LOGS)/views.log scripts/views.tcl > /dev/null
+
+$(VIEW_BASE).func.%.lib: $(VIEW_BASE).spef $(VIEW_BASE).v scripts/view_timing.tcl constraints/$(DESIGN).func.sdc
+	VIEWS_DIR=$(VIEWS_DIR) MODE=func CORNER=$* LIBERTY=$@ $(STA_RUN) scripts/view_timing.tcl > $(VIEW_LOGS)/liberty.$*.log \
+	  || { tail $(VIEW_LOGS)/liberty.$*.log; exit 1; }
+
+$(VIEW_BASE).%.budget.sdc: $(VIEW_BASE).v scripts/view_timing.tcl constraints/$(DESIGN).%.sdc
+	VIEWS_DIR=$(VIEWS_DIR) MODE=$* CORNER=SS TREE=0 SDC_OUT=$@ $(STA_RUN) scripts/view_timing.tcl > $(VIEW_LOGS)/budget.$*.log \
+	  || { tail $(VIEW_LOGS)/budget.$*.log; exit 1; }
+
+$(VIEW_BASE).%.sdc: $(VIEW_BASE).spef $(VIEW_BASE).v scripts/view_timing.tcl constraints/$(DESIGN).%.sdc
+	VIEWS_DIR=$(VIEWS_DIR) MODE=$* CORNER=SS SDC_OUT=$@ $(STA_RUN) scripts/view_timing.tcl > $(VIEW_LOGS)/sdc.$*.log \
+	  || { tail $(VIEW_LOGS)/sdc.$*.log; exit 1; }
+
+# Read-back of the views, also on damaged copies (tests/cases/flow/run_view_faults.sh)
+VIEW_GDS ?= $(VIEWS_DIR)/$(DESIGN).gds
+VIEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+.PHONY: views-check
+views-check:
+	@mkdir -p $(VIEW_LOGS); status=0; \
+	klayout -b -r scripts/gds_check.py -rd gds=$(VIEW_GDS) -rd lef=$(VIEW_LEF) -rd def_file=$(FLOW_BUILD)/final.def \
+	  -rd tech=$(FLOW_BUILD)/klayout.lyt > $(VIEW_LOGS)/gds_check.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|GDS CHECK)" $(VIEW_LOGS)/gds_check.log || status=1; \
+	for netlist in $(DESIGN).v $(DESIGN).physical.v; do \
+	  VIEWS_DIR=$(VIEWS_DIR) NETLIST=$$netlist LEF=$(VIEW_LEF) DEF=$(FLOW_BUILD)/final.def \
+	    $(OPENROAD_RUN) -log $(VIEW_LOGS)/views_check.$$netlist.log scripts/views_check.tcl > /dev/null || status=1; \
+	  grep -E "^(PASS|FAIL|VIEWS CHECK)" $(VIEW_LOGS)/views_check.$$netlist.log || status=1; \
+	done; \
+	VIEWS_DIR=$(VIEWS_DIR) $(STA_RUN) scripts/views_check_timing.tcl > $(VIEW_LOGS)/views_check_timing.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|VIEWS CHECK)" $(VIEW_LOGS)/views_check_timing.log || status=1; \
+	exit $$status
 
 # Feed points for signoff's [power] sources, printed as TOML
 .PHONY: feed-points
@@ -229,7 +294,13 @@ picture:
 	DEF=$(basename $(PNG)).def PNG=$(PNG) klayout -zz -r scripts/layout_picture.py
 	rm -f $(basename $(PNG)).def
 
-# Threshold-voltage mix against the SLVT limit: make cell-report DB=...
+# Cells, flops and area by unit, from a hierarchical synthesis of the same RTL
+.PHONY: unit-sizes
+unit-sizes:
+	TMPDIR=/tmp $(YOSYS) -q -l $(FLOW_BUILD)/unit_sizes.log -c scripts/unit_sizes.tcl
+	@cat $(FLOW_BUILD)/unit_sizes/unit_sizes.txt
+
+# Threshold-voltage mix and cells by kind, against the SLVT limit: make cell-report DB=...
 .PHONY: cell-report
 cell-report:
 	DB=$(DB) $(OPENROAD_RUN) scripts/cell_report.tcl

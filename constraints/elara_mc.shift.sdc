@@ -23,9 +23,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Shift
-# scan_en selects the scan inputs of every scan flop and holds every
-# regional clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is 1 while shifting but is not held by case analysis here. It is
+# timed as a port below, because the functional mode holds it at 0 and its
+# network would otherwise be timed in no mode.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -93,8 +93,6 @@ dict for {clock chains} $scan_chain_clocks {
     set_output_delay {*}$scan_clock -min 0 [get_ports scan_out[$chain]]
   }
 }
-set_input_delay {*}$core_clock -max $budget [get_ports scan_en]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # Clock domain crossings
 # The clocks stay asynchronous in shift. Every pair that exchanges data is
@@ -137,6 +135,30 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Ring node, clk_core to clk_ring: asynchronous, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# Scan enable
+# The tester moves scan_en between the last shift edge and the capture edge,
+# so it gets the scan budget against each chain's clock, and every SE pin and
+# regional clock gate is timed from the port at the shift period.
+dict for {clock chains} $scan_chain_clocks {
+  set scan_clock [at_mean_arrival $clock]
+  set_input_delay {*}$scan_clock -max $budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$scan_clock -min 0 -add_delay [get_ports scan_en]
+}
+
+# scan_en timed against one PHY or ring clock also reaches the flops of the
+# other two, which exchange no data with it. Those pairs are bounded like the
+# crossings above, which already cover scan_en against clk_core.
+set other_scan_clocks {clk_txphy clk_rxphy clk_ring}
+foreach launch $other_scan_clocks {
+  foreach capture $other_scan_clocks {
+    if {$launch eq $capture} continue
+    # scan_en between PHY and ring chains: asynchronous, bounded at the shift period
+    set_max_delay $shift_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    # scan_en between PHY and ring chains: no hold relation
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
 
 # Reset inputs
 # Each reset is asserted asynchronously and released through its reset

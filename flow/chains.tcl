@@ -1,11 +1,21 @@
-# Scan chains stitched in placement order, and the scan enable buffered
+# Scan chains stitched along the built clock trees, and the scan enable buffered
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-read_db $out_dir/6_place.odb
-read_kit_libs SS
-read_sdc $flow_root/constraints/elara_mc.func.sdc
+read_db $out_dir/7_cts.odb
+
+# Both corners in the shift mode
+# The shift mode leaves scan_en free and times every scan hop, so the
+# crossings between leaves are judged here as the repair after this stage
+# would judge them.
+define_corners ss ff
+suppress_message STA 1212
+suppress_message STA 1111
+foreach lib [concat [cell_libs SS] $macro_libs] { read_liberty -corner ss $lib }
+foreach lib [concat [cell_libs FF] $macro_libs] { read_liberty -corner ff $lib }
+set ::clock_tree_built 1
+read_sdc $flow_root/constraints/elara_mc.shift.sdc
 set_routing_rc
 set_dont_use $dont_use_cells
 
@@ -21,68 +31,116 @@ proc driver_of {net} {
   return ""
 }
 
-# Clock port behind a clock net, through buffers and the regional gates, so
-# that flops behind a gate count as clk_core flops.
-set net_clock [dict create]
-proc clock_of_net {net} {
-  global net_clock
-  set key [$net getName]
-  if {[dict exists $net_clock $key]} { return [dict get $net_clock $key] }
-  set clock ""
-  foreach bterm [$net getBTerms] { set clock [$bterm getName] }
-  if {$clock eq ""} {
-    set driver [driver_of $net]
-    if {$driver ne ""} {
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        set clock [clock_of_net [[$inst findITerm CLK] getNet]]
-      } elseif {[regexp {^BUF} $master]} {
-        set clock [clock_of_net [[$inst findITerm A] getNet]]
+proc port_location {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_cell {inst} {
+  return [regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]]
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+# Leaves in tree order
+# Each clock's tree is walked from its port, depth first, with the children
+# of a net taken west to east. A leaf is a net that clocks scan flops, so
+# leaves that follow each other in the walk hang from the same branch.
+proc tree_leaves {net} {
+  set flops {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $inst
+    } elseif {[clock_cell $inst]} {
+      set output [clock_output $inst]
+      if {$output ne "NULL"} {
+        lassign [$inst getLocation] x y
+        lappend children [list $x $y $output]
       }
     }
   }
-  dict set net_clock $key $clock
-  return $clock
-}
-
-# Scan flops by clock
-set flops_by_clock [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock [clock_of_net [[$inst findITerm CLK] getNet]]
-  if {![dict exists $scan_chain_clocks $clock]} {
-    error "[$inst getName] is clocked by '$clock', which has no scan chain"
+  set leaves {}
+  if {[llength $flops]} {
+    lappend leaves [list $net $flops]
   }
-  lassign [$inst getLocation] x y
-  dict lappend flops_by_clock $clock [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst]
+  foreach child [lsort -integer -index 0 [lsort -integer -index 1 $children]] {
+    lappend leaves {*}[tree_leaves [lindex $child 2]]
+  }
+  return $leaves
 }
 
-# Chain order
-# Each clock's flops are cut into slabs of equal count from west to east, one
-# slab a chain. A chain runs through its slab in bands of rows, east and west
-# in turn from the south edge up.
+# Flops of one leaf, nearest first from the given point
+proc leaf_order {flops x y} {
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance ""
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      lassign [[lindex $flops $index] getLocation] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set inst [lindex $flops $best]
+    lappend order $inst
+    lassign [$inst getLocation] x y
+    set flops [lreplace $flops $best $best]
+  }
+  return $order
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+
+set flops_by_clock [dict create]
+set leaf_count 0
+dict for {clock numbers} $scan_chain_clocks {
+  set port [$block findBTerm $clock]
+  lassign [port_location $port] x y
+  set order {}
+  foreach leaf [tree_leaves [$port getNet]] {
+    lassign $leaf net flops
+    set flops [leaf_order $flops $x $y]
+    lappend order {*}$flops
+    lassign [[lindex $flops end] getLocation] x y
+    incr leaf_count
+  }
+  dict set flops_by_clock $clock $order
+}
+set ordered [tcl::mathop::+ {*}[lmap order [dict values $flops_by_clock] {llength $order}]]
+if {$ordered != $scan_flops} {
+  error "The clock trees reach $ordered of $scan_flops scan flops"
+}
+puts "Scan flops: $scan_flops on $leaf_count leaves"
+
+# Chains
+# Each clock's flops, in tree order, are cut into chains of equal length.
 proc first_stage {inst} {
   return [string match {*sync.stage_1_reg} [$inst getName]]
 }
 
 set chains [dict create]
 dict for {clock numbers} $scan_chain_clocks {
-  set flops [lsort -real -index 0 [dict get $flops_by_clock $clock]]
+  set flops [dict get $flops_by_clock $clock]
   set count [llength $numbers]
   set total [llength $flops]
   set start 0
   foreach number $numbers {
     set end [expr {$start + ($total - $start) / $count}]
     incr count -1
-    set keyed {}
-    foreach flop [lrange $flops $start [expr {$end - 1}]] {
-      lassign $flop x y inst
-      set band [expr {int(($y - $core_ly) / $scan_band_height)}]
-      set along [expr {$band % 2 ? -$x : $x}]
-      lappend keyed [list $band $along $inst]
-    }
-    set order [lmap flop [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $flop 2}]
+    set order [lrange $flops $start [expr {$end - 1}]]
 
     # A chain must not end on a synchronizer's first stage, whose output
     # would then reach a port as well as the second stage. The nearest flop
@@ -118,11 +176,6 @@ if {[llength [$tied_net getITerms]] > 1} {
   odb::dbNet_destroy $tied_net
 }
 
-proc port_location {bterm} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc place_near {inst location} {
   global core_lx core_ly core_ux core_uy dbu
   lassign $location x y
@@ -133,9 +186,12 @@ proc place_near {inst location} {
 }
 
 # Stitching
-# SDFHx1 has only QN, so every stage inverts. Each port gets a buffer.
+# SDFHx1 has only QN, so every stage inverts. Each port gets a buffer. A hop
+# between flops on different leaves is a crossing.
 [$block findNet scan_tie_low] setDoNotTouch 0
 set buffer_master [$db findMaster $port_buffer_cell]
+set crossings {}
+set hops 0
 dict for {number chain} $chains {
   lassign $chain clock order
 
@@ -146,10 +202,19 @@ dict for {number chain} $chains {
   [$in_buffer findITerm Y] connect $previous
   place_near $in_buffer [port_location $in_port]
 
+  set previous_leaf ""
   foreach inst $order {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous_leaf ne ""} {
+      incr hops
+      if {$leaf ne $previous_leaf} {
+        lappend crossings $inst
+      }
+    }
+    set previous_leaf $leaf
     set output [$inst findITerm QN]
     set previous [$output getNet]
     if {$previous eq "NULL"} {
@@ -166,6 +231,7 @@ dict for {number chain} $chains {
   [$out_buffer findITerm Y] connect $out_net
   place_near $out_buffer [port_location $out_port]
 }
+puts "Scan hops: $hops, [llength $crossings] of them between leaves"
 
 # The SI tie is left without loads.
 set tie_net [$block findNet scan_tie_low]
@@ -179,14 +245,13 @@ odb::dbNet_destroy $tie_net
 # Scan enable
 # buffer_ports passes over scan_en because both modes hold it by case
 # analysis, which left one port driving every SE pin. It gets a buffer here,
-# and repair_design builds the tree below it once the case analysis is lifted
-# for this session, since it leaves a constant net alone.
+# and repair_design builds the tree below it.
 set enable_port [$block findBTerm scan_en]
 insert_buffer -net scan_en -buffer_cell $port_buffer_cell -buffer_name scan_en_buffer \
   -net_name scan_en_buffered -location [lmap value [port_location $enable_port] {expr {$value / double($dbu)}}]
 global_connect
 
-# Repair and legalize
+# Repair
 # Each tie load gets a tie cell of its own beside it: in run route-1 one
 # TIEHIx1 drove the set and data pins of the four reset synchronizers across
 # the die with a 9.7 ns edge.
@@ -197,10 +262,56 @@ foreach pattern [list */$tie_high_cell/H */$tie_low_cell/L] {
   }
   repair_tie_fanout -separation $tie_separation [lindex $lib_pins 0]
 }
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
-set_case_analysis 0 [get_ports scan_en]
+
+# Delay at the crossings
+# A crossing whose hold slack is short of the repair's margin gets one delay
+# cell in front of its scan input, the smallest of the ladder that covers it
+# at both corners, so that the repair after this stage finds nothing to do on
+# it. A crossing that the slowest cell does not cover is left to the repair.
+proc hold_slack {inst} {
+  return [get_property [get_pins [$inst getName]/SI] slack_min]
+}
+
+# insert_buffer appends a number to the names it is given, so the new cell
+# is found as the driver of the scan input.
+estimate_parasitics -placement
+set delayed [dict create]
+foreach inst $crossings {
+  if {[hold_slack $inst] >= $hold_margin_ps} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -load_pins [get_pins [$inst getName]/SI] -buffer_cell [lindex $scan_delay_cells 0] \
+    -buffer_name scan_delay_ -net_name scan_delay_net_ -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set name [[[driver_of [[$inst findITerm SI] getNet]] getInst] getName]
+  dict set delayed $inst [list $name 0]
+}
+foreach step [lrange $scan_delay_cells 1 end] {
+  estimate_parasitics -placement
+  set resized 0
+  dict for {inst entry} $delayed {
+    lassign $entry name index
+    if {$index + 1 >= [llength $scan_delay_cells] || [hold_slack $inst] >= $hold_margin_ps} continue
+    incr index
+    replace_cell $name [lindex $scan_delay_cells $index]
+    dict set delayed $inst [list $name $index]
+    incr resized
+  }
+  if {!$resized} break
+}
+estimate_parasitics -placement
+set short 0
+set by_cell [dict create]
+dict for {inst entry} $delayed {
+  lassign $entry name index
+  dict incr by_cell [lindex $scan_delay_cells $index]
+  if {[hold_slack $inst] < $hold_margin_ps} { incr short }
+}
+dict for {cell count} $by_cell {
+  puts "Crossing delay $cell: $count"
+}
+puts "Crossings with a delay cell: [dict size $delayed] of [llength $crossings], $short still short of the margin"
+
 detailed_placement
 check_placement
 global_connect
@@ -219,4 +330,4 @@ dict for {number chain} $chains {
 }
 close $channel
 
-checkpoint 7_chains
+checkpoint 8_chains

@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-read_db $out_dir/7_chains.odb
+read_db $out_dir/6_place.odb
 read_kit_libs SS
 read_sdc $flow_root/constraints/elara_mc.func.sdc
 set_routing_rc
@@ -194,17 +194,93 @@ foreach region {ingress sched txframe rxreturn} {
   puts [format "Tap %s: clock at the gate %.1f ps" $region [rise_arrival u_cg_${region}.u_icg/CLK]]
 }
 
-# Trees
-# Every gate output and every ungated branch is named, or the tree builder
-# would build nothing below it. The PHY and ring clocks get ordinary trees.
-set tree_nets [concat $gated_nets [lmap net [dict values $free_nets] {$net getName}] clk_txphy clk_rxphy clk_ring]
-clock_tree_synthesis -clk_nets $tree_nets \
+# Regional trees
+# Below each gate we build three levels ourselves: spine buffers across the
+# region, mid buffers, and leaf buffers at clusters of registers. The tree
+# builder took the largest regions five levels deep. Sinks are split by count
+# across the longer side of their box, so each buffer of a level drives about
+# the same load over about the same area, and sits at the centre of its loads.
+proc split_sinks {sinks parts} {
+  if {$parts <= 1 || [llength $sinks] <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $sinks]
+  set first [expr {$parts / 2}]
+  set cut [expr {int(round([llength $sorted] * double($first) / $parts))}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_sinks [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+proc centre {sinks} {
+  set count [llength $sinks]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 0]}]
+    set sum_y [expr {$sum_y + [lindex $sink 1]}]
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set tree_levels {spine mid leaf}
+foreach region {ingress sched txframe rxreturn} {
+  set gated [[[$block findInst u_cg_${region}.u_icg] findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list [um $x] [um $y] $iterm]
+    $iterm disconnect
+  }
+  set leaves [expr {int(ceil([llength $sinks] / double($tree_leaf_sinks)))}]
+  set mids [expr {int(ceil($leaves / double($tree_fanout)))}]
+  set spines [expr {int(ceil($mids / double($tree_fanout)))}]
+  set counts [dict create spine 0 mid 0 leaf 0]
+
+  set groups [list [list $gated $sinks $spines]]
+  foreach level $tree_levels {
+    set next {}
+    foreach group $groups {
+      lassign $group input members parts
+      foreach part [split_sinks $members $parts] {
+        dict incr counts $level
+        set index [dict get $counts $level]
+        set name clk_${region}_${level}_$index
+        lassign [centre $part] x y
+        set output [add_buffer ${name}_buffer [dict get $tree_cells $level] $x $y $input $name]
+        if {$level eq "leaf"} {
+          foreach sink $part {
+            [lindex $sink 2] connect $output
+          }
+        } else {
+          set below [expr {$level eq "spine" ? int(ceil([llength $part] / double($tree_leaf_sinks * $tree_fanout)))
+                                             : int(ceil([llength $part] / double($tree_leaf_sinks)))}]
+          lappend next [list $output $part $below]
+        }
+      }
+    }
+    set groups $next
+  }
+  puts [format "Tree %s: %d sinks, %d spine, %d mid and %d leaf buffers" $region [llength $sinks] \
+    [dict get $counts spine] [dict get $counts mid] [dict get $counts leaf]]
+}
+
+# Other trees
+# Every ungated branch is named, or the tree builder would build nothing below
+# it. The PHY and ring clocks get ordinary trees.
+set free_tree_nets [concat [lmap net [dict values $free_nets] {$net getName}] clk_txphy clk_rxphy clk_ring]
+clock_tree_synthesis -clk_nets $free_tree_nets \
   -root_buf $trunk_buffer_cell \
   -buf_list $clock_tree_cells \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -apply_ndr none
+set tree_nets [concat $gated_nets $free_tree_nets]
 
 # SRAM clock pins on leaf buffers of their own
 proc tree_leaves {net} {
@@ -237,6 +313,7 @@ foreach entry $sram_clocks {
   set best ""
   foreach leaf [tree_leaves [[$gate findITerm GCLK] getNet]] {
     set driver [[driver_of $leaf] getInst]
+    if {![string match clk_*_leaf_*_buffer [$driver getName]]} continue
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 1]} {
@@ -245,11 +322,13 @@ foreach entry $sram_clocks {
   }
   lassign $best leaf distance
 
-  # Each SRAM gets a leaf buffer of its own beside its clock pins, fed from
-  # the level above the nearest leaf, so that its clock keeps the leaves'
-  # depth. Hung on a shared leaf, its large pins and their wire slowed that
-  # leaf's edge for the flops on it too.
-  set leaf_input [[[driver_of $leaf] getInst] findITerm A]
+  # Each SRAM gets a buffer of its own beside its clock pins. Hung on a shared
+  # leaf, its large pins and their wire slowed that leaf's edge for the flops
+  # on it too. Fed beside the leaves, its two large pins put its clock about
+  # 25 ps after the flops', so it is fed one level higher, beside the mid
+  # buffer above the nearest leaf.
+  set mid [[driver_of [[[[driver_of $leaf] getInst] findITerm A] getNet]] getInst]
+  set leaf_input [$mid findITerm A]
   set sram_name [[$iterm getInst] getName]
   set leaf_buffer_name [string map {. _} $sram_name]_clock_buffer
   set own [$block findNet ${leaf_buffer_name}_out]
@@ -376,12 +455,13 @@ foreach region {ingress sched txframe rxreturn} {
 }
 
 # Region balance
-# The regions' trees differ in depth, so the earlier regions get pad buffers
-# at their tap, ahead of the gate and the ungated branch, which delays both
-# alike, until their mean arrival is within the tolerance of the latest one.
-# Each new pad goes next to the gate, after the pads already there.
-proc add_tap_pad {region} {
-  global block pad_buffer_cell
+# The earlier regions get pad buffers at their tap, ahead of the gate and the
+# ungated branch, which delays both alike. A BUFx2 pad adds about 36 ps, more
+# than most gaps between the regions, so each pad is chosen from several drive
+# strengths by trying each one, and a pad that would leave the region further
+# from the latest one than it was is not added.
+proc add_tap_pad {region master} {
+  global block
   set count 1
   while {[$block findInst clk_core_${region}_tap_pad_$count] ne "NULL"} { incr count }
   set gate [$block findInst u_cg_${region}.u_icg]
@@ -391,12 +471,30 @@ proc add_tap_pad {region} {
     if {![$iterm isOutputSignal]} { lappend sinks $iterm }
   }
   lassign [$gate getLocation] x y
-  set pad_net [add_buffer clk_core_${region}_tap_pad_$count $pad_buffer_cell [um $x] [um $y] $tap_net \
+  set pad_net [add_buffer clk_core_${region}_tap_pad_$count $master [um $x] [um $y] $tap_net \
     clk_core_${region}_tap_pad_${count}_out]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $pad_net
   }
+  return clk_core_${region}_tap_pad_$count
+}
+
+proc remove_tap_pad {name} {
+  global block
+  set pad [$block findInst $name]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+  }
+  odb::dbInst_destroy $pad
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
 }
 
 proc region_arrival {region} {
@@ -412,25 +510,29 @@ foreach region {ingress sched txframe rxreturn} {
 set latest [tcl::mathfunc::max {*}[dict values $region_times]]
 foreach region {ingress sched txframe rxreturn} {
   set before [dict get $region_times $region]
-  set pads 0
-  if {$latest - $before > $pad_tolerance_ps} {
-    add_tap_pad $region
-    estimate_parasitics -placement
-    set step [expr {max(1.0, [region_arrival $region] - $before)}]
-    set more [expr {min($max_pads - 1, int(round(($latest - $before) / $step)) - 1)}]
-    for {set index 0} {$index < $more} {incr index} {
-      add_tap_pad $region
-    }
-    set pads [expr {1 + max(0, $more)}]
-    estimate_parasitics -placement
-    while {$latest - [region_arrival $region] > $pad_tolerance_ps && $pads < $max_pads} {
-      add_tap_pad $region
-      incr pads
+  set arrival $before
+  set pads {}
+  while {$latest - $arrival > $pad_tolerance_ps && [llength $pads] < $max_pads} {
+    set best ""
+    set best_arrival $arrival
+    foreach master $tap_pad_cells {
+      set name [add_tap_pad $region $master]
       estimate_parasitics -placement
+      set trial [region_arrival $region]
+      remove_tap_pad $name
+      if {abs($latest - $trial) < abs($latest - $best_arrival)} {
+        set best $master
+        set best_arrival $trial
+      }
     }
+    if {$best eq ""} break
+    add_tap_pad $region $best
+    lappend pads $best
+    estimate_parasitics -placement
+    set arrival [region_arrival $region]
   }
-  puts [format "Region %s: %d tap pad buffers, mean clock %.1f ps (was %.1f), latest region %.1f ps" \
-    $region $pads [region_arrival $region] $before $latest]
+  puts [format "Region %s: tap pads {%s}, mean clock %.1f ps (was %.1f), latest region %.1f ps" \
+    $region [join $pads] $arrival $before $latest]
 }
 
 # Legalize the tree
@@ -438,4 +540,4 @@ detailed_placement
 check_placement
 global_connect
 
-checkpoint 8_cts
+checkpoint 7_cts

@@ -53,6 +53,119 @@ puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (a
   $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+# Region spans
+# Each region is a full-height slice of the core. Its width holds its macros
+# with their halos, and its cells at the mean density of the core's free area.
+# Flops are counted as their scan twins, which replace them before placement.
+set cell_regions [cell_regions]
+set db [ord::get_db]
+set region_cells [dict create]
+set region_macros [dict create]
+set unplaced_area 0.0
+foreach region [dict keys $region_units] {
+  dict set region_cells $region 0.0
+  dict set region_macros $region 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[regexp {^(DFFHQNx[0-9]+)_ASAP7_75t_(L|R|SL)$} [$master getName] -> kind flavour]
+      && [dict exists $scan_flop_map $kind]} {
+    set master [$db findMaster [dict get $scan_flop_map $kind]_ASAP7_75t_$flavour]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[dict exists $cell_regions $inst]} {
+    dict set region_cells [dict get $cell_regions $inst] \
+      [expr {[dict get $region_cells [dict get $cell_regions $inst]] + $area}]
+  } else {
+    set unplaced_area [expr {$unplaced_area + $area}]
+  }
+}
+
+dict for {group rule} $macro_groups {
+  lassign $rule master pattern region edge count
+  set macro [$db findMaster $master]
+  set footprint [expr {([$macro getWidth] / double($dbu) + 2 * $macro_halo) * ([$macro getHeight] / double($dbu) + 2 * $macro_halo)}]
+  dict set region_macros $region [expr {[dict get $region_macros $region] + $count * $footprint}]
+}
+set cell_total [tcl::mathop::+ {*}[dict values $region_cells]]
+set macro_total [tcl::mathop::+ {*}[dict values $region_macros]]
+set density [expr {$cell_total / ($core_width * $core_height - $macro_total)}]
+
+# Least widths, from the macro rows below and the pin pitch
+set least [dict create]
+foreach region [dict keys $region_units] {
+  dict set least $region 0.0
+}
+dict for {group rule} $macro_groups {
+  lassign $rule master pattern region edge count
+  set width [expr {[[$db findMaster $master] getWidth] / double($dbu)}]
+  switch $group {
+    staging { set row [expr {$count * $width + ($count - 1) * $staging_gap}] }
+    tags    { set row [expr {$count * $width + $staging_gap}] }
+    replay  { set row [expr {$count * $width + $count / 2 * $pair_channel + ($count / 2 - 1) * $pair_gap}] }
+  }
+  dict set least $region [expr {$row + 2 * $macro_halo}]
+}
+dict for {group rule} $pin_groups {
+  lassign $rule patterns edge span
+  if {[dict exists $least $span]} {
+    dict set least $span [expr {max([dict get $least $span], $pin_pitch_least * [llength [group_ports $patterns]])}]
+  }
+}
+
+# Widths by area, then any region under its least width is held there and
+# the others share what is left by area.
+set widths [dict create]
+dict for {region cells} $region_cells {
+  dict set widths $region [expr {($cells / $density + [dict get $region_macros $region]) / $core_height}]
+}
+set held [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  set free_width $core_width
+  set free_share 0.0
+  dict for {region width} $widths {
+    if {[dict exists $held $region]} {
+      set free_width [expr {$free_width - [dict get $held $region]}]
+    } else {
+      set free_share [expr {$free_share + $width}]
+    }
+  }
+  set scaled [dict create]
+  dict for {region width} $widths {
+    if {[dict exists $held $region]} {
+      dict set scaled $region [dict get $held $region]
+    } else {
+      dict set scaled $region [expr {$width * $free_width / $free_share}]
+    }
+  }
+  set changed 0
+  dict for {region width} $scaled {
+    if {$width < [dict get $least $region] && ![dict exists $held $region]} {
+      dict set held $region [dict get $least $region]
+      set changed 1
+    }
+  }
+  if {!$changed} break
+}
+
+set spans [dict create]
+set x $core_lx
+set regions [dict keys $region_units]
+foreach region $regions {
+  if {$region eq [lindex $regions end]} {
+    set end $core_ux
+  } else {
+    set end [expr {$core_lx + round(($x + [dict get $scaled $region] - $core_lx) / $site_width) * $site_width}]
+  }
+  dict set spans $region [list $x $end]
+  puts [format "Region %s: x %.2f to %.2f um (%.1f um), cells %.1f um2, macros with halos %.1f um2, least width %.1f um" \
+    $region $x $end [expr {$end - $x}] [dict get $region_cells $region] [dict get $region_macros $region] [dict get $least $region]]
+  set x $end
+}
+puts [format "Regions: %.1f um2 of cells at a density of %.3f, %.1f um2 of cells in no region" $cell_total $density $unplaced_area]
+odb::dbStringProperty_create $block region_spans $spans
+
 # Macros by query
 # Staging and tag SRAMs sit on the south edge with their pins facing east.
 # Replay SRAMs sit on the north edge in pairs whose pin edges face each other
@@ -159,7 +272,7 @@ dict for {group rule} $pin_groups {
     set layers $pin_layers_horizontal
   }
   set pitch [expr {($high - $low) / [llength $names]}]
-  if {$pitch < 0.2} {
+  if {$pitch < $pin_pitch_least} {
     error "Pin group $group needs [llength $names] pins in [format %.1f [expr {$high - $low}]] um"
   }
   set index 0

@@ -16,7 +16,87 @@ set_dont_touch [get_nets scan_tie_low]
 remove_buffers
 
 # Global placement
-global_placement -density $place_density -timing_driven -routability_driven
+# Fences hold each region's cells within its span, so that each regional tree
+# stays small, but the paths between regions then lost about 280 ps of setup
+# at placement (run place-3). Without them the placer is timing driven
+# throughout, and the registers of a large region spread into its neighbours.
+set region_fences 0
+if {$region_fences} {
+  # Region fences
+  # Every cell joins the group of its region, so that each region's registers
+  # stay within its span. A cell that reaches no register or macro (a tie or a
+  # port-to-port buffer) joins the region of its port, or the middle one. The
+  # placer sees only a fence's own members, so macros and taps join the fence
+  # they stand in, or it would place cells over them.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set regions [cell_regions]
+  set fences [dict create]
+  foreach region [dict keys $region_units] {
+    lassign [region_x $region] region_lx region_ux
+    set fence [odb::dbRegion_create $block $region]
+    odb::dbBox_create $fence [expr {round($region_lx * $dbu)}] [$core yMin] [expr {round($region_ux * $dbu)}] [$core yMax]
+    dict set fences $region [odb::dbGroup_create $fence $region]
+  }
+  set middle ""
+  foreach region [dict keys $region_units] {
+    lassign [region_x $region] region_lx region_ux
+    if {$region_lx * $dbu <= ([$core xMin] + [$core xMax]) / 2} { set middle $region }
+  }
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} {
+      set box [$inst getBBox]
+      foreach region [dict keys $region_units] {
+        lassign [region_x $region] region_lx region_ux
+        if {[$box xMin] + [$box xMax] >= 2 * $region_lx * $dbu} { set fixed_region $region }
+      }
+      [dict get $fences $fixed_region] addInst $inst
+      continue
+    }
+    if {[dict exists $regions $inst]} {
+      set region [dict get $regions $inst]
+    } else {
+      set region $middle
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+          dict for {group rule} $pin_groups {
+            lassign $rule patterns edge span
+            if {[dict exists $region_units $span] && [lsearch -exact [group_ports $patterns] [$bterm getName]] >= 0} {
+              set region $span
+            }
+          }
+        }
+      }
+    }
+    [dict get $fences $region] addInst $inst
+    dict incr counts $region
+  }
+  dict for {region count} $counts {
+    puts "Fence $region: $count cells"
+  }
+
+  # Placement within fences is by wire length and density alone. The timing
+  # mode's buffers join no fence, and with fences they doubled the wire
+  # length. The fences go before repair, because repair buffers join no group
+  # and the legalizer would push them out of every fence.
+  global_placement -density $place_density
+  foreach region [dict keys $region_units] {
+    set group [dict get $fences $region]
+    set fence [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $fence
+  }
+} else {
+  global_placement -density $place_density -timing_driven -routability_driven
+}
 
 # Ports and electrical repair
 estimate_parasitics -placement

@@ -76,13 +76,18 @@ set staging_gap 5.4
 set pair_channel 10.8
 set pair_gap 5.4
 
-# Region spans as fractions of the core width, west to east.
-set region_spans {
-  ingress  {0.00 0.25}
-  sched    {0.25 0.44}
-  txframe  {0.44 0.74}
-  rxreturn {0.74 1.00}
+# Regions west to east, by unit
+# The floorplan derives each region's span from its units' cells and macros
+# and keeps it in the database, where the later stages read it.
+set region_units {
+  ingress  {u_ingress u_staging}
+  sched    {u_sched u_tags}
+  txframe  {u_txframe u_txfifo}
+  rxreturn {u_rxfifo u_rxparse u_return}
 }
+# Nets with more pins than this (clocks, resets, scan enable, wide selects)
+# carry no region from one cell to the next.
+set region_net_limit 32
 
 # Macros by master and instance pattern, with their region, edge, count and
 # orientations from west to east (repeated). Their pins are on the west edge at
@@ -107,6 +112,7 @@ set pin_groups {
   ring_out     {{ring_out_*}                                         right  above_macros}
 }
 set middle_window 4.0
+set pin_pitch_least 0.2
 
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_pin_layer M9
@@ -131,8 +137,10 @@ set scan_chain_clocks {
   clk_rxphy {13 14}
   clk_ring  {15}
 }
-set scan_band_height 2.16
 set port_buffer_cell BUFx2_ASAP7_75t_L
+# Delay cells for the hops between clock leaves, shortest first. They are
+# RVT and placed only by the chain stage, which is why repair may not use them.
+set scan_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Placement
 set place_density 0.62
@@ -152,9 +160,19 @@ set slew_margin_percent 20
 set cap_margin_percent 10
 
 # Timing repair after the tree
-# The hold margin covers the gap between placement parasitics and extracted
-# ones, and flat timing at the chip level.
-set hold_margin_ps 15
+# The hold margin covers most of the gap between placement parasitics and
+# extracted ones, and the ECO closes the rest on extracted parasitics. A hop
+# between two flops of one clock leaf has only 10 to 17 ps of hold slack at FF
+# (run chains-1), so a 15 ps margin buffered one scan hop in ten.
+set hold_margin_ps 10
+
+# ECO on the routed database
+# Its extraction read hold within 3 ps of sign-off's in run eco-1, so it
+# closes hold with a few ps over that. Its delay cells go shortest first.
+set eco_hold_margin_ps 5
+set eco_setup_margin_ps 5
+set eco_hold_cells {BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set eco_passes 3
 
 # Clock trees
 # Clock buffers and gates are LVT. The regional gates are upsized from the
@@ -168,7 +186,12 @@ set clock_buffer_cell BUFx12f_ASAP7_75t_L
 set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 40
 set cts_cluster_diameter 60
+# Regional trees are built by the tree stage in three levels below the gate.
+set tree_cells {spine BUFx16f_ASAP7_75t_L mid BUFx16f_ASAP7_75t_L leaf BUFx12f_ASAP7_75t_L}
+set tree_leaf_sinks 28
+set tree_fanout 8
 set pad_buffer_cell BUFx2_ASAP7_75t_L
+set tap_pad_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set pad_tolerance_ps 8
 set max_pads 12
 
@@ -241,12 +264,78 @@ proc core_box {} {
   return [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
 }
 
+# Span of a region in um, as the floorplan derived it
 proc region_x {region} {
-  global region_spans
-  lassign [core_box] core_lx core_ly core_ux core_uy
-  lassign [dict get $region_spans $region] start end
-  set width [expr {$core_ux - $core_lx}]
-  return [list [expr {$core_lx + $start * $width}] [expr {$core_lx + $end * $width}]]
+  set property [odb::dbStringProperty_find [ord::get_db_block] region_spans]
+  if {$property eq "NULL"} {
+    error "The database holds no region spans"
+  }
+  return [dict get [$property getValue] $region]
+}
+
+# Region of every cell and macro, as a dict by instance
+# Registers and macros take the region of their unit, and a register named
+# after a port (fab_rd_data[0]_reg) that of the port's pin group. Flat
+# synthesis leaves the logic unnamed, so each other cell takes the region of
+# the nearest register or macro through its nets.
+proc cell_regions {} {
+  global region_units pin_groups region_net_limit
+  set block [ord::get_db_block]
+
+  set port_regions [dict create]
+  dict for {group rule} $pin_groups {
+    lassign $rule patterns edge span
+    if {![dict exists $region_units $span]} continue
+    foreach name [group_ports $patterns] {
+      regsub {\[[0-9]+\]$} $name {} base
+      dict set port_regions $base $span
+    }
+  }
+
+  set found [dict create]
+  set pending {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set region ""
+    dict for {candidate units} $region_units {
+      foreach unit $units {
+        if {[string match $unit.* $name]} { set region $candidate }
+      }
+    }
+    if {$region eq "" && [regexp {^([^.\[]+)(\[[0-9]+\])*_reg$} [string map {\\ {}} $name] -> base]
+        && [dict exists $port_regions $base]} {
+      set region [dict get $port_regions $base]
+    }
+    if {$region ne ""} {
+      dict set found $inst $region
+      lappend pending $inst
+    }
+  }
+
+  # Nearest register or macro, level by level
+  set visited [dict create]
+  while {[llength $pending]} {
+    set next {}
+    foreach inst $pending {
+      set region [dict get $found $inst]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $visited $net] || [$net getSigType] in {POWER GROUND}} continue
+        dict set visited $net 1
+        set iterms [$net getITerms]
+        if {[llength $iterms] > $region_net_limit} continue
+        foreach other $iterms {
+          set neighbour [$other getInst]
+          if {![dict exists $found $neighbour]} {
+            dict set found $neighbour $region
+            lappend next $neighbour
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  return $found
 }
 
 proc pin_span {span} {

@@ -6,7 +6,7 @@ set_thread_count $threads
 
 set timing_mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
 if {$timing_mode eq "func"} {
-  read_db $out_dir/8_cts.odb
+  read_db $out_dir/8_chains.odb
 } else {
   read_db $out_dir/9_timing_func.odb
 }
@@ -47,6 +47,36 @@ if {$timing_mode eq "func"} {
 repair_timing -hold -hold_margin $hold_margin_ps
 report_figures "After hold repair"
 report_corner_figures
+
+# Hold buffers by what they feed
+# A buffer counts as a scan input's when every pin at the end of its chain of
+# hold buffers is a scan input, and as an SRAM input's when one is a macro pin.
+set kinds [dict create scan 0 sram 0 functional 0]
+set designed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_delay_* [$inst getName]]} { incr designed }
+  if {![string match hold* [$inst getName]]} continue
+  set kind scan
+  set pending [list [[$inst findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[llength [$net getBTerms]] && $kind eq "scan"} { set kind functional }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match hold* [$load getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+      } elseif {[[$load getMaster] isBlock]} {
+        set kind sram
+      } elseif {[[$iterm getMTerm] getName] ne "SI" && $kind eq "scan"} {
+        set kind functional
+      }
+    }
+  }
+  dict incr kinds $kind
+}
+puts [format "Hold buffers: %d on scan inputs, %d on SRAM inputs, %d functional; %d delay cells from the chain stage" \
+  [dict get $kinds scan] [dict get $kinds sram] [dict get $kinds functional] $designed]
 
 detailed_placement
 optimize_mirroring

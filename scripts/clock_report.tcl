@@ -1,6 +1,5 @@
-# Clock report of a database with built trees, at one corner (openroad)
-# Usage: DB=final.odb CORNER=SS|FF [INSERTION_LIMIT_PS=350] [SKEW_LIMIT_PS=80]
-#        [GATED_SHARE=0.85] openroad -exit scripts/clock_report.tcl
+# Per-region clock report of a database with built trees, at one corner (openroad)
+# Usage: DB=final.odb CORNER=SS|FF|TT [REPORT=file] openroad -exit scripts/clock_report.tcl
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count $threads
@@ -10,22 +9,44 @@ proc setting {name default} {
   return $default
 }
 set corner [setting CORNER SS]
+set database [file normalize $::env(DB)]
+while {[file type $database] eq "link"} {
+  set database [file normalize [file join [file dirname $database] [file readlink $database]]]
+}
+set report [file normalize [setting REPORT $out_dir/clock_report.$corner.txt]]
 set insertion_limit [setting INSERTION_LIMIT_PS 350]
 set skew_limit [setting SKEW_LIMIT_PS 80]
 set gated_share_target [setting GATED_SHARE 0.85]
-set failures {}
 
+# Clock-pin slew is sign-off's limit at TT, so it is judged only there.
+set slew_limit [setting SLEW_LIMIT_PS 60]
+set slew_corner TT
+
+# The text goes to the log and to the report. The report is written under a
+# temporary name and renamed only once complete, so that a run that stops
+# half way never leaves a report that reads like a finished one.
+set channel [open $report.partial w]
+proc say {text} {
+  global channel
+  puts $text
+  puts $channel $text
+}
+
+set failures {}
 proc fail {item reason} {
   global failures
   lappend failures $item
-  puts "FAIL $item: $reason"
+  say "FAIL $item: $reason"
 }
 
 proc pass {item detail} {
-  puts "PASS $item: $detail"
+  say "PASS $item: $detail"
 }
 
-read_db $::env(DB)
+set digest [string range [lindex [exec sha256sum $database] 0] 0 15]
+say "# elara_mc clock report at $corner, written by scripts/clock_report.tcl from $database (sha256 $digest)"
+
+read_db $database
 read_kit_libs $corner
 set ::clock_tree_built 1
 read_sdc $flow_root/constraints/elara_mc.func.sdc
@@ -42,7 +63,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   source $flow_root/flow/parasitics.tcl
-  extract_routed $out_dir/clock_report.$corner.spef
+  extract_routed [file rootname $report].spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement
@@ -84,10 +105,14 @@ proc net_info {net} {
 }
 
 # Sinks: every register and SRAM clock pin
+# An entry holds the late arrival, the midpoint of early and late arrival
+# (which sign-off's mean uses), slew, depth, macro flag, instance and place.
 set clock_pins {CLK clk wclk rclk}
 set groups [dict create]
-set gate_depth [dict create]
+set sinks [dict create]
 set flops [dict create]
+set unclocked [dict create]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match ICG* [$master getName]]} continue
@@ -97,53 +122,211 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     lassign [net_info $net] kind region depth port
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set arrival [get_property $pin arrival_max_rise]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
     set slew [get_property $pin slew_max]
-    set entry [list $arrival $slew $depth [$master isBlock]]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+      dict lappend unclocked $port [$inst getName]
+      continue
+    }
+    set box [$inst getBBox]
+    set place [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    set entry [list $late [expr {($late + $early) / 2}] $slew $depth [$master isBlock] [$inst getName] $place]
     dict lappend groups $port $entry
+    dict set sinks [$inst getName] [list $port $entry]
     if {$kind in {gated ungated}} {
       dict lappend groups "$port $kind $region" $entry
+      dict lappend groups "$port $region" $entry
       if {![$master isBlock]} { dict incr flops "$port $kind" }
     } elseif {![$master isBlock]} {
       dict incr flops "$port other"
     }
   }
 }
+dict for {port names} $unclocked {
+  fail clock/$port "[llength $names] sinks have no clock arrival, [lindex $names 0] first"
+}
+if {[dict exists $groups ""]} {
+  set untraced [dict get $groups ""]
+  fail clock/untraced "[llength $untraced] sinks lead to no clock port through buffers and regional gates, [lindex $untraced 0 5] first"
+}
+
+# A parasitic missing on a clock net would make the figures early by its wire
+# delay, so every net from a clock port to the sinks must be annotated.
+if {$routed} {
+  tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+    fail parasitics "no count of unannotated drivers in report_parasitic_annotation"
+  }
+  set clock_nets_open {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} continue
+    set net [sta::sta_to_db_net [$pin net]]
+    if {$net ne "NULL" && [dict exists $net_info [$net getName]]} { lappend clock_nets_open [$net getName] }
+  }
+  if {[llength $clock_nets_open]} {
+    fail parasitics "[llength $clock_nets_open] clock nets have no parasitics, [lindex $clock_nets_open 0] first"
+  }
+}
 
 proc summary {entries} {
   set arrivals [lmap entry $entries {lindex $entry 0}]
-  set slews [lmap entry $entries {lindex $entry 1}]
-  set depths [lmap entry $entries {lindex $entry 2}]
+  set slews [lmap entry $entries {lindex $entry 2}]
+  set depths [lmap entry $entries {lindex $entry 3}]
   set minimum [tcl::mathfunc::min {*}$arrivals]
   set maximum [tcl::mathfunc::max {*}$arrivals]
   return [list [llength $entries] $minimum $maximum [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
     [expr {$maximum - $minimum}] [tcl::mathfunc::max {*}$slews] [tcl::mathfunc::max {*}$depths]]
 }
 
-puts "Clock report at $corner, $parasitics, func mode (ps; insertion is the clock's late arrival at the pin)"
-puts [format "  %-26s %6s %8s %8s %8s %7s %9s %6s" group sinks min max mean skew "max slew" depth]
+set regions {ingress sched txframe rxreturn}
+set clocks {clk_core clk_txphy clk_rxphy clk_ring}
+
+# Insertion, skew and slew by clock and region
+say ""
+say "Clock report at $corner, $parasitics, func mode (ps; insertion is the clock's late arrival at the pin)"
+say [format "  %-26s %6s %8s %8s %8s %7s %9s %6s" group sinks min max mean skew "max slew" depth]
 set rows {}
-foreach port {clk_core clk_txphy clk_rxphy clk_ring} {
+foreach port $clocks {
   lappend rows $port
+  if {$port eq "clk_core"} {
+    foreach region $regions { lappend rows "$port $region" }
+  }
   foreach kind {gated ungated} {
-    foreach region {ingress sched txframe rxreturn} {
+    foreach region $regions {
       if {[dict exists $groups "$port $kind $region"]} { lappend rows "$port $kind $region" }
     }
   }
 }
+set measured [dict create]
 foreach row $rows {
   if {![dict exists $groups $row]} {
     fail clock/$row "no sinks found"
     continue
   }
   lassign [summary [dict get $groups $row]] count minimum maximum mean skew slew depth
-  puts [format "  %-26s %6d %8.1f %8.1f %8.1f %7.1f %9.1f %6d" $row $count $minimum $maximum $mean $skew $slew $depth]
-  dict set measured $row [list $maximum $skew]
+  say [format "  %-26s %6d %8.1f %8.1f %8.1f %7.1f %9.1f %6d" $row $count $minimum $maximum $mean $skew $slew $depth]
+  dict set measured $row [list $maximum $skew $slew]
 }
 
-# Insertion and skew over each whole clock; the ring's 10 ns clock has no target
+# Register bounding box of each region, gated and ungated sinks together
+say ""
+say "Register bounding box of each clk_core region (um)"
+say [format "  %-10s %6s %8s %8s %8s %8s %7s %7s" region sinks "x min" "x max" "y min" "y max" width height]
+foreach region $regions {
+  if {![dict exists $groups "clk_core $region"]} {
+    fail region/$region "no registers found"
+    continue
+  }
+  set places [lmap entry [dict get $groups "clk_core $region"] {lindex $entry 6}]
+  set x_min [tcl::mathfunc::min {*}[lmap place $places {lindex $place 0}]]
+  set y_min [tcl::mathfunc::min {*}[lmap place $places {lindex $place 1}]]
+  set x_max [tcl::mathfunc::max {*}[lmap place $places {lindex $place 2}]]
+  set y_max [tcl::mathfunc::max {*}[lmap place $places {lindex $place 3}]]
+  say [format "  %-10s %6d %8.2f %8.2f %8.2f %8.2f %7.2f %7.2f" $region [llength $places] \
+    $x_min $x_max $y_min $y_max [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+}
+
+# Regional gates: loads, sinks, depth, slew below the gate and enable slack
+say ""
+say "Regional gates at $corner, func mode (enable slack at the gate's ENA pin)"
+say [format "  %-10s %6s %6s %6s %9s %12s %12s" gate loads sinks depth "max slew" "enable setup" "enable hold"]
+foreach region $regions {
+  set gate u_cg_${region}.u_icg
+  set key "clk_core gated $region"
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    fail enable/$region "no regional gate $gate"
+    continue
+  }
+  if {![dict exists $groups $key]} {
+    fail enable/$region "no sinks behind $gate"
+    continue
+  }
+  set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  lassign [summary [dict get $groups $key]] count - - - - slew depth
+  set enable [get_pins $gate/ENA]
+  set setup [get_property $enable slack_max]
+  set hold [get_property $enable slack_min]
+  if {abs($setup) > 1e6 || abs($hold) > 1e6} {
+    fail enable/$region "the enable of $gate is not timed"
+    continue
+  }
+  say [format "  %-10s %6d %6d %6d %9.1f %12.1f %12.1f" $region $loads $count $depth $slew $setup $hold]
+  if {$setup < 0 || $hold < 0} {
+    fail enable/$region [format "setup %.1f ps, hold %.1f ps at %s" $setup $hold $corner]
+  } else {
+    pass enable/$region [format "setup %.1f ps, hold %.1f ps at %s" $setup $hold $corner]
+  }
+}
+
+# Port registers against their clock's mean arrival
+# Each register of a port path is held within sign-off's window of its clock's
+# mean arrival: 5% of the period, and at least 30 ps. The mean and each
+# register's arrival are the midpoints of early and late, as sign-off takes
+# them. scan_en (held by case analysis) and the resets (bounded without clock
+# latency) have no port budget in this mode.
+set unbudgeted {scan_en rst_core_n rst_txphy_n rst_rxphy_n rst_ring_n}
+set budgeted_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name ni $clocks && $name ni $unbudgeted} { lappend budgeted_inputs $port }
+}
+set port_registers [dict create]
+foreach inst [concat [get_fanout -from $budgeted_inputs -endpoints_only -flat -only_cells] \
+    [get_fanin -to [get_ports -filter "direction == output"] -startpoints_only -flat -only_cells]] {
+  set register [sta::sta_to_db_inst $inst]
+  if {$register ne "NULL"} { dict set port_registers [$register getName] 1 }
+}
+set offsets [dict create]
+foreach name [dict keys $port_registers] {
+  if {![dict exists $sinks $name]} continue
+  lassign [dict get $sinks $name] port entry
+  dict lappend offsets $port [list [lindex $entry 1] $name]
+}
+say ""
+say "Port registers against their clock's mean arrival at $corner (ps)"
+say [format "  %-10s %9s %8s %8s %8s %8s  %s" clock registers mean earliest latest window "farthest register"]
+foreach clock $clocks {
+  if {![dict exists $offsets $clock]} {
+    fail port/$clock "no port registers found"
+    continue
+  }
+  set mean [mean_clock_arrival $clock]
+  set period [get_property [get_clocks $clock] period]
+  set window [expr {max(0.05 * $period, 30.0)}]
+  set earliest 0.0
+  set latest 0.0
+  set farthest ""
+  set worst -1.0
+  foreach item [dict get $offsets $clock] {
+    lassign $item arrival name
+    set offset [expr {$arrival - $mean}]
+    set earliest [expr {min($earliest, $offset)}]
+    set latest [expr {max($latest, $offset)}]
+    if {abs($offset) > $worst} {
+      set worst [expr {abs($offset)}]
+      set farthest [string map {\\ {}} $name]
+    }
+  }
+  say [format "  %-10s %9d %8.1f %+8.1f %+8.1f %8.1f  %s" $clock [llength [dict get $offsets $clock]] \
+    $mean $earliest $latest $window $farthest]
+  set detail [format "%d registers within %+.1f and %+.1f ps of the mean, window %.1f ps" \
+    [llength [dict get $offsets $clock]] $earliest $latest $window]
+  if {$worst > $window} {
+    fail port/$clock $detail
+  } else {
+    pass port/$clock $detail
+  }
+}
+
+# Insertion, skew and slew over each whole clock
+# The ring's 10 ns clock has no insertion or skew target.
+say ""
 foreach port {clk_core clk_txphy clk_rxphy} {
-  if {![info exists measured] || ![dict exists $measured $port]} continue
+  if {![dict exists $measured $port]} continue
   lassign [dict get $measured $port] maximum skew
   if {$maximum > $insertion_limit} {
     fail insertion/$port [format "%.1f ps, limit %s ps" $maximum $insertion_limit]
@@ -156,20 +339,16 @@ foreach port {clk_core clk_txphy clk_rxphy} {
     pass skew/$port [format "%.1f ps, limit %s ps" $skew $skew_limit]
   }
 }
-
-# Regional gates: fanout, depth, slew below the gate and enable slack
-puts [format "  %-10s %7s %6s %9s %12s %12s" gate fanout depth "max slew" "enable setup" "enable hold"]
-foreach region {ingress sched txframe rxreturn} {
-  set key "clk_core gated $region"
-  set gate u_cg_${region}.u_icg
-  if {![dict exists $groups $key]} continue
-  lassign [summary [dict get $groups $key]] count - - - - slew depth
-  set enable [get_pins $gate/ENA]
-  set setup [get_property $enable slack_max]
-  set hold [get_property $enable slack_min]
-  puts [format "  %-10s %7d %6d %9.1f %12.1f %12.1f" $region $count $depth $slew $setup $hold]
-  if {$setup < 0 || $hold < 0} {
-    fail enable/$region [format "setup %.1f ps, hold %.1f ps at %s" $setup $hold $corner]
+foreach port $clocks {
+  if {![dict exists $measured $port]} continue
+  set slew [lindex [dict get $measured $port] 2]
+  set detail [format "%.1f ps at %s, limit %s ps at %s" $slew $corner $slew_limit $slew_corner]
+  if {$corner ne $slew_corner} {
+    say "NOTE slew/$port: $detail, judged in the $slew_corner report"
+  } elseif {$slew > $slew_limit} {
+    fail slew/$port $detail
+  } else {
+    pass slew/$port $detail
   }
 }
 
@@ -189,7 +368,10 @@ if {$share < $gated_share_target} {
 }
 
 if {[llength $failures]} {
-  puts "CLOCK REPORT FAIL ($corner): [llength $failures] targets missed"
-  exit 1
+  say "CLOCK REPORT FAIL ($corner): [llength $failures] targets missed"
+} else {
+  say "CLOCK REPORT PASS ($corner)"
 }
-puts "CLOCK REPORT PASS ($corner)"
+close $channel
+file rename -force $report.partial $report
+exit [expr {[llength $failures] ? 1 : 0}]

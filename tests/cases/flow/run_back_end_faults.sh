@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# The scan shift simulation and the clock report, each on a bad input: both
+# The scan shift simulation and the clock report, each on a bad input: all
 # must fail. The chain file gets two neighbouring flops of chain 3 swapped,
-# and the clock report a skew limit of 10 ps.
+# the clock report a skew limit of 10 ps, and then a database in which one
+# regional gate can't be found and one gated clock net has no wiring.
 set -u -o pipefail
 
 build=${FLOW_BUILD:-build/flow}
@@ -27,7 +28,7 @@ else
   missed=$((missed + 1))
 fi
 
-if DB=$build/final.odb CORNER=SS SKEW_LIMIT_PS=10 openroad -no_init -no_splash -threads "${THREADS:-4}" -exit \
+if DB=$build/final.odb CORNER=SS SKEW_LIMIT_PS=10 REPORT=$out/clock_skew.txt openroad -no_init -no_splash -threads "${THREADS:-4}" -exit \
     scripts/clock_report.tcl > "$out/clock_skew.log" 2>&1; then
   echo "MISSED clock_skew: the report passed"
   missed=$((missed + 1))
@@ -35,6 +36,21 @@ elif grep -q "^FAIL skew/clk_txphy" "$out/clock_skew.log"; then
   echo "CAUGHT clock_skew: $(grep -m1 '^FAIL skew/clk_txphy' "$out/clock_skew.log")"
 else
   echo "MISSED clock_skew: failed without a skew failure"
+  missed=$((missed + 1))
+fi
+
+DB=$build/final.odb OUT=$out/clock_fault.odb openroad -no_init -no_splash -threads "${THREADS:-4}" -exit \
+    tests/cases/flow/make_clock_fault.tcl > "$out/make_clock_fault.log" 2>&1 \
+  || { echo "could not make the clock fault database"; exit 1; }
+if DB=$out/clock_fault.odb CORNER=SS REPORT=$out/clock_fault.txt openroad -no_init -no_splash -threads "${THREADS:-4}" -exit \
+    scripts/clock_report.tcl > "$out/clock_fault.log" 2>&1; then
+  echo "MISSED clock_unmeasured: the report passed"
+  missed=$((missed + 1))
+elif grep -q "^FAIL enable/sched: no regional gate" "$out/clock_fault.txt" \
+    && grep -q "^FAIL parasitics: 1 clock nets have no parasitics" "$out/clock_fault.txt"; then
+  echo "CAUGHT clock_unmeasured: $(grep -m1 '^FAIL enable/sched' "$out/clock_fault.txt"); $(grep -m1 '^FAIL parasitics' "$out/clock_fault.txt")"
+else
+  echo "MISSED clock_unmeasured: failed without naming the gate and the net"
   missed=$((missed + 1))
 fi
 
