@@ -132,15 +132,19 @@ $(FLOW_BUILD)/11_route.odb: $(STAMPS)/route $(FLOW_BUILD)/10_groute.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 	  -log $(FLOW_BUILD)/11_route.log flow/route.tcl > /dev/null
 
-# The ECO repairs the hold that is left on extracted parasitics and routes
-# the changes, in three sessions: plan, edit and route, check.
+# The ECO repairs the hold that is left on extracted parasitics: a plan in
+# each mode, the edit of the routed database, and a check in each mode.
 eco: $(FLOW_BUILD)/12_eco.odb
 $(FLOW_BUILD)/12_eco.odb: $(STAMPS)/eco $(FLOW_BUILD)/11_route.odb
-	ECO_PHASE=plan $(OPENROAD_RUN) -log $(FLOW_BUILD)/12_eco.plan.log flow/eco.tcl > /dev/null
+	for mode in func shift; do \
+	  ECO_PHASE=plan ECO_MODE=$$mode $(OPENROAD_RUN) -log $(FLOW_BUILD)/12_eco.plan.$$mode.log flow/eco.tcl > /dev/null || exit 1; \
+	done
 	ECO_PHASE=edit THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 	  -log $(FLOW_BUILD)/12_eco.log flow/eco.tcl > /dev/null
-	ECO_PHASE=check $(OPENROAD_RUN) -log $(FLOW_BUILD)/12_eco.check.log flow/eco.tcl > /dev/null
-	@grep -E "^(After the ECO|ECO CHECK)" $(FLOW_BUILD)/12_eco.check.log
+	for mode in func shift; do \
+	  ECO_PHASE=check ECO_MODE=$$mode $(OPENROAD_RUN) -log $(FLOW_BUILD)/12_eco.check.$$mode.log flow/eco.tcl > /dev/null || exit 1; \
+	  grep -E "^(After the ECO|ECO CHECK)" $(FLOW_BUILD)/12_eco.check.$$mode.log; \
+	done
 
 # ECO=1, the default, puts the ECO stage before fill; ECO=0 fills the routed
 # database as it is.
@@ -287,12 +291,12 @@ include model/model.mk
 reset-sim:
 	bash scripts/reset_sim.sh
 
-# Layout picture of a database for the run records: make picture DB=... PNG=...
+# Layout picture of a database for the README and run records: make picture DB=... PNG=...
 .PHONY: picture
 picture:
-	DB=$(DB) DEF=$(basename $(PNG)).def $(OPENROAD_RUN) scripts/layout_picture.tcl > /dev/null
-	DEF=$(basename $(PNG)).def PNG=$(PNG) klayout -zz -r scripts/layout_picture.py
-	rm -f $(basename $(PNG)).def
+	DB=$(DB) SHAPES=$(basename $(PNG)).shapes $(OPENROAD_RUN) scripts/layout_picture.tcl
+	SHAPES=$(basename $(PNG)).shapes PNG=$(PNG) klayout -zz -r scripts/layout_picture.py
+	rm -f $(basename $(PNG)).shapes
 
 # Cells, flops and area by unit, from a hierarchical synthesis of the same RTL
 .PHONY: unit-sizes
