@@ -294,6 +294,7 @@ reset-sim:
 # Layout picture of a database for the README and run records: make picture DB=... PNG=...
 .PHONY: picture
 picture:
+	@test -n "$(DB)" -a -n "$(PNG)" || { echo "picture: give DB=... and PNG=..."; exit 1; }
 	DB=$(DB) SHAPES=$(basename $(PNG)).shapes $(OPENROAD_RUN) scripts/layout_picture.tcl
 	SHAPES=$(basename $(PNG)).shapes PNG=$(PNG) klayout -zz -r scripts/layout_picture.py
 	rm -f $(basename $(PNG)).shapes

@@ -1,148 +1,222 @@
 Elara-MC integration notes
 ==========================
 
-Elara-MC is delivered as a hard macro with the top module ``elara_mc``, and the processor
-places one copy for each of its sixteen memory channels. The block sits between the
-fabric mesh stop to the north and the PHY to the south, and the register ring passes
-through it from west to east. The outline is a strip of 385.56 x 84.24 um (core 383.40 x
-82.08 um), which the frozen RTL gave at 52% starting utilization, and it is fixed from the
-RTL freeze on (the design plan, section Floorplan).
+Elara-MC is the host side of one OMI memory channel. It takes 64-byte reads and writes
+from the memory fabric, sends them as flits to a buffered DIMM through the PHY, and returns
+read data and write completions. It is delivered as one flat ASAP7 hard macro with the top
+module ``elara_mc``, ten SRAMs and four asynchronous clocks, and it runs at 800 MHz at SS
+(0.63 V, 100 C). The processor places sixteen copies. Each sits between its fabric mesh
+stop to the north and its PHY to the south, and the register ring passes through every
+copy from west to east.
 
-These notes collect what the chip team needs to place, connect, time and power the
-block. The ports, flit formats, link rules and registers are specified in the interface
-specification.
+The block is not signed off. Unless a figure says otherwise, it comes from run route-2
+(the routed and extracted layout) or run signoff-2 (the whole ``signoff run`` on it),
+both recorded in ``runs/runs.rst``. Those runs were built from an earlier RTL, with a
+command queue of 16 entries and before the framer change for review case C5, and from
+an earlier flow and power grid. No run of the current RTL and flow has reached layout
+yet, and its figures will replace the ones below.
 
 Views
 -----
 
-=========  ===========================================================================
-View       Contents
-=========  ===========================================================================
-GDS        layout of the routed block
-LEF        abstract with the outline, signal pins by edge, obstructions and the supply
-           pins on M9
-Liberty    timing model of the block in ``func`` mode at the sign-off corners (SS for
-           setup, SS and FF for hold)
-netlist    Verilog netlist of the routed block, with scan chains and clock trees
-SPEF       parasitics extracted from the routed block
-SDC        constraints of the ``func`` and ``shift`` modes
-=========  ===========================================================================
+``make views`` builds the hand-off views from the final database into ``build/views/``
+and then runs ``make views-check``, which reads each view back in the tool that consumes
+it. A view that cannot be read fails the target.
+
+=================  ================================  ==============================================  ==========================
+View               Files                             Contents                                        Read back by
+=================  ================================  ==============================================  ==========================
+GDS                ``elara_mc.gds``                  routed and filled layout                        KLayout, against the LEF
+                                                                                                     and the final DEF
+LEF abstract       ``elara_mc.lef``                  outline, signal pins, ``VDD`` and ``VSS`` on    OpenROAD
+                                                     M9, M1 to M9 blocked over the whole outline
+Liberty            ``elara_mc.func.SS.lib``,         ``func`` mode at SS and at FF, with the         OpenSTA
+                   ``elara_mc.func.FF.lib``          extracted parasitics, including the insertion
+                                                     of every clock pin
+netlist            ``elara_mc.v``                    final netlist without fill, taps or supplies,   OpenROAD, against the LEF
+                                                     for simulation and equivalence
+physical netlist   ``elara_mc.physical.v``           with fill, taps and supply connections, for     OpenROAD, against the LEF
+                                                     LVS and placement                               and the DEF
+SPEF               ``elara_mc.spef``                 parasitics extracted from the routed layout     OpenSTA
+SDC                ``elara_mc.func.sdc``,            the block's own constraints, written on the     OpenSTA, each file in a
+                   ``elara_mc.shift.sdc``            final netlist with propagated clocks            mode of its own
+port budgets       ``elara_mc.func.budget.sdc``,     the port budgets against ideal clocks, for      OpenSTA, each file in a
+                   ``elara_mc.shift.budget.sdc``     timing the chip around the block                mode of its own
+=================  ================================  ==============================================  ==========================
+
+The Liberty models are written one corner per session, because a session that loads
+several corners gives the fast model the slow clock-to-output. The read-back fails a fast
+model whose ``clk_core`` insertion is not below the slow one's. The models are written
+without the SDC's driving cell on the inputs, because it would otherwise be counted into
+every arc and make the block's hold look about 25 ps better at the top than flat timing
+shows. In the models the resets have a setup check and no hold check, and ``scan_en`` has
+none, since the functional mode holds it at 0. The ``shift`` mode has no Liberty model and
+is timed from its SDC.
+
+No recorded run has built the views yet. They are built by ``make views`` on the final
+database of a full run of the current flow, and until then the chip team has no view of
+the current RTL.
+
+Placing the copies
+------------------
+
+The outline was fixed at the RTL freeze: die 385.56 x 84.24 um, core 383.40 x 82.08 um,
+with a 1.08 um margin on every side. Route-2 was built before the Makefile pinned the
+core width, and its core came out 0.27 um narrower (die 385.29 x 84.24 um, 32,456.8 um2
+in signoff-2). The next build returns to the frozen outline.
+
+Each copy is placed with its north edge toward the mesh stop and its south edge toward the
+PHY. The views describe the block at ``R0``. A mirrored copy would take its ring input on
+the east and reverse the order of the pins along both long edges. The ring runs from
+``ring_out_*`` on the east edge of one copy to ``ring_in_*`` on the west edge of the next,
+through the channel between them, with 4 ns for each crossing. The ring pins of two
+neighbours are not at matching heights, so the channel must be routed.
+
+The LEF blocks M1 to M9 over the whole outline, so no chip wire may cross a copy. Signals
+inside use M1 to M7 only, and M8 and M9 carry only power. The chip reaches ``VDD`` and
+``VSS`` from above on M9 (see Power).
+
+Pins
+----
+
+Pins sit on M5 and M7 on the north and south edges and on M4 and M6 on the west and east
+edges, alternating between the two layers. Within a group the pins are spread evenly over
+the group's span in name and bit order, west to east on the long edges and south to north
+on the short ones. The spans of the north and south groups follow the region spans, which
+the floorplan derives from the synthesized units at each build, so the exact positions are
+those of the LEF view.
+
+=====  ==============  ================================================  =====  ================================
+Edge   Group           Ports                                             Count  Span
+=====  ==============  ================================================  =====  ================================
+north  fabric in       ``fab_cmd_*``, ``fab_wdat_*``, ``fab_cancel_*``,  366    over ``ingress``, the west end
+                       with ``fab_cmd_ready`` and ``fab_wdat_ready``
+north  core clock      ``clk_core``, ``rst_core_n``                      2      a 4 um window at the middle
+north  fabric out      ``fab_rd_*``, ``fab_wr_done_*``                   298    over ``rxreturn``, the east end
+south  PHY transmit    ``phy_tx_*``, ``clk_txphy``, ``rst_txphy_n``      261    under ``txframe``
+south  PHY receive     ``phy_rx_*``, ``clk_rxphy``, ``rst_rxphy_n``      261    under ``rxreturn``
+west   ring in, scan   ``ring_in_*``, ``ring_node_id``, ``clk_ring``,    88     y = 35.68 to 83.16 um, above the
+                       ``rst_ring_n``, ``scan_en``, ``scan_in``,                staging SRAMs
+                       ``scan_out``
+east   ring out        ``ring_out_*``                                    49     y = 35.68 to 83.16 um
+=====  ==============  ================================================  =====  ================================
+
+The budgets below are those of ``constraints/elara_mc.func.sdc`` and
+``constraints/elara_mc.shift.sdc``. Each counts from the mean arrival of its clock at the
+block's registers, and each minimum delay is 0. Every input is assumed to be driven by a
+``BUFx2_ASAP7_75t_R`` and every output to drive 10 fF.
+
+=====================================  =============  =========================================  ==========
+Ports                                  Clock          ``func``                                   ``shift``
+=====================================  =============  =========================================  ==========
+``fab_*`` inputs                       ``clk_core``   input delay 500 ps                         4 ns
+``fab_*`` outputs                      ``clk_core``   output delay 550 ps                        4 ns
+``phy_tx_*``                           ``clk_txphy``  output delay 560 ps                        4 ns
+``phy_rx_*``                           ``clk_rxphy``  input delay 620 ps                         4 ns
+``ring_in_*``, ``ring_node_id``,       ``clk_ring``   4 ns each way                              4 ns
+``ring_out_*``
+``scan_in[i]``, ``scan_out[i]``        chain ``i``    500 ps (40% of the period), 4 ns for       4 ns
+                                                      chain 15
+``scan_en``                            every chain    held at 0                                  4 ns
+``rst_*_n``                            own clock      40% of the period, and at most one         4 ns
+                                                      period from the pin
+=====================================  =============  =========================================  ==========
 
 Clocks
 ------
 
-=============  =========  =================================  ===============================
-Clock          ``func``   Entry                              Inside the block
-=============  =========  =================================  ===============================
-``clk_core``   800 MHz    middle of the north edge           at most 350 ps insertion, 80 ps
-                                                             skew, four regional gates
-``clk_txphy``  800 MHz    south edge under the TX pins       at most 350 ps, 80 ps
-``clk_rxphy``  800 MHz    south edge under the RX pins       at most 350 ps, 80 ps
-``clk_ring``   100 MHz    west edge                          ring node only
-=============  =========  =================================  ===============================
+The four clocks are asynchronous to each other, and every crossing between them is made
+inside the block. In ``shift`` all four run at 100 MHz.
 
-The four clocks are asynchronous to each other, and the block makes all crossings between
-them internally. ``clk_core`` comes from the fabric, and its insertion inside the
-block is held to 350 ps so that the block's port registers see it about when the fabric's
-registers do. ``clk_txphy`` and ``clk_rxphy`` come from the PHY, the second being its
-recovered receive clock. In ``shift`` mode all four clocks run at 100 MHz.
+Because the budgets count from the mean arrival at the block's registers, the register at
+the far end of each port should see its clock about when the block's registers do, and
+any difference comes off the budget. The chip must therefore match the insertion below.
+The Liberty models of the delivered views carry the insertion of every clock pin and
+replace these figures.
 
-Port budgets are counted from each clock's mean arrival at the block's port registers.
+=============  ========  ===================  ==========================================  =================================  ======================
+Clock          ``func``  Pin                  Sinks                                       Insertion at SS                    Run
+=============  ========  ===================  ==========================================  =================================  ======================
+``clk_core``   1.25 ns   north, middle        all four regions through their gates, all   346.5 to 428.9 ps, mean 382.6 ps   route-2, extracted
+                                              SRAMs, TX FIFO storage                      (at FF at most 301.9 ps)
+``clk_txphy``  1.25 ns   south, ``txframe``   TX FIFO read side, ``phy_tx`` registers     135.1 to 161.3 ps                  route-2, extracted
+``clk_rxphy``  1.25 ns   south, ``rxreturn``  ``phy_rx`` registers, RX FIFO write side    174.6 to 187.3 ps                  route-2, extracted
+``clk_ring``   10 ns     west                 ring node and its registers                 177.7 to 207.9 ps, mean 197.0 ps   route-1, global route
+=============  ========  ===================  ==========================================  =================================  ======================
 
-==================================  ================  ================================
-Ports                               Clock             Budget
-==================================  ================  ================================
-``fab_*`` inputs                    ``clk_core``      input delay 500 ps
-``fab_*`` outputs                   ``clk_core``      output delay 550 ps
-``phy_tx_*``                        ``clk_txphy``     output delay 560 ps
-``phy_rx_*``                        ``clk_rxphy``     input delay 620 ps
-``ring_*``                          ``clk_ring``      4 ns each way
-``scan_*``, and every port in       its chain's       40% of the period each way
-``shift``                           clock
-==================================  ================  ================================
+The specification holds ``clk_core`` to 350 ps of insertion and 80 ps of skew so that the
+fabric can match it, and route-2 misses both (see Open items). The ``clk_ring`` figure is
+only from the older run route-1, timed on placement parasitics before detailed routing.
+The clock report of route-2 gives no mean for the PHY clocks. Sign-off's clock check in
+signoff-2 found every port register within its window of the mean arrival.
 
-Each port budget assumes a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+The crossings are built as follows. In both modes the SDC bounds each pair of clocks that
+exchanges data at the faster period (1.25 ns in ``func``, 10 ns in ``shift``) with clock
+latency ignored and no hold check, and no multicycle or false path is used within one
+clock. Sign-off's crossing check passed in signoff-2.
+
+=========================================  ==========================  ==========================================================
+Crossing                                   Clocks                      Built as
+=========================================  ==========================  ==========================================================
+TX FIFO                                    ``clk_core`` to             16 half-flits with a flit-start bit, Gray pointers through
+                                           ``clk_txphy``               two-stage synchronizers. A flit leaves only when both of
+                                                                       its halves are in.
+RX FIFO                                    ``clk_rxphy`` to            8 half-flits, built the same way. The write side never
+                                           ``clk_core``                waits, since the PHY cannot be stalled.
+``CONFIG``                                 ``clk_ring`` to             toggle handshake with a hold register that is stable while
+                                           ``clk_core``                a transfer is in progress
+status registers                           ``clk_core`` to             the same handshake in a continuous loop
+                                           ``clk_ring``
+FIFO restart and hold levels, reset        both ways                   two-stage synchronizers
+status
+reset inputs                               pin to own clock            asserted asynchronously, released through a two-stage
+                                                                       reset synchronizer
+=========================================  ==========================  ==========================================================
+
+A flat timing of the chip must keep the block's own crossing constraints, which are in its
+SDC views.
 
 Resets
 ------
 
-Each clock domain has its own active-low reset. A reset is asserted asynchronously and
-released inside the block through a two-stage synchronizer. The flops behind it reset
-synchronously, so the clock must run while its reset is low.
+Each clock domain has its own active-low reset. It is asserted asynchronously and released
+inside the block through a two-stage synchronizer, so its release need not be aligned
+with the clock. The SDC still gives each reset input a budget against its own clock (see
+Pins). The flops behind it reset synchronously, so each clock must run while its reset
+is low, for at least the time that the interface specification gives (section Resets).
+Until then the outputs of that domain are undefined, and the neighbours must ignore
+``fab_rd_valid``, ``fab_wr_done_valid``, ``phy_tx_valid`` and ``ring_out_valid``.
 
-=================  ===============  ==================
-Reset              Clock            Shortest low pulse
-=================  ===============  ==================
-``rst_core_n``     ``clk_core``     8 cycles, 10 ns
-``rst_txphy_n``    ``clk_txphy``    8 cycles, 10 ns
-``rst_rxphy_n``    ``clk_rxphy``    8 cycles, 10 ns
-``rst_ring_n``     ``clk_ring``     8 cycles, 80 ns
-=================  ===============  ==================
+=================  ===============  ====================================================================
+Reset              Clock            Used alone
+=================  ===============  ====================================================================
+``rst_core_n``     ``clk_core``     Commands outstanding are lost, so the fabric is reset with the
+                                    block. The link restarts by initialization.
+``rst_txphy_n``    ``clk_txphy``    Half-flits in the TX FIFO are lost, and the link recovers by
+                                    replay. No command is lost.
+``rst_rxphy_n``    ``clk_rxphy``    Received half-flits in flight are lost, and the link recovers by
+                                    replay. No command is lost.
+``rst_ring_n``     ``clk_ring``     The ``clk_core`` copy of ``CONFIG`` is kept and traffic goes on.
+                                    Software writes ``CONFIG`` again to bring the ring side into line.
+=================  ===============  ====================================================================
 
-At power-up all four resets are held low with the clocks running for at least these
-times, and they may then be released in any order. Each reset may also be used alone, and
-the interface specification (section Resets) gives the outcome of each. The points that
-concern the chip are these:
+The four resets may be released in any order. The interface specification (section
+Resets) defines each one alone and the cases where the FIFO and ring resets overlap, and
+sets no order of release. At power-up the testbench holds all four low for 120 ns with
+the clocks running and releases ``rst_ring_n``, ``rst_txphy_n``, ``rst_rxphy_n`` and then
+``rst_core_n``. Each reset alone in mid-traffic, and an access in the first cycle after
+it, is a case of the testbench (``+test=resets``).
 
-* The fabric must be reset together with ``clk_core``, because commands outstanding at a
-  ``clk_core`` reset are lost.
-* After a ``clk_core`` reset the fabric ready outputs stay low until the ring node has
-  transferred ``CONFIG`` again, about 40 ``clk_core`` cycles at the nominal clocks. This
-  needs ``clk_ring`` running and ``rst_ring_n`` high.
-* A PHY reset alone loses no command, and the link recovers by replay.
-* After ``rst_ring_n`` alone the block keeps its configuration, but software must write
-  ``CONFIG`` again to bring the ring-side copy into line.
-
-PHY
----
-
-Each direction is a 256-bit bus of half-flits with a valid bit, a flit-start bit and a
-control bit.
-
-* The two halves of a flit are sent in consecutive cycles, half 0 first, and gaps come
-  only between flits. The control bit is the same in both halves and is set for control
-  flits.
-* Neither side can stall the other. The block sends from registers on ``clk_txphy`` and
-  samples into registers on ``clk_rxphy`` at the south pins.
-* The receive PHY compensates up to 500 ppm of drift between ``clk_rxphy`` and
-  ``clk_core`` by leaving at least one idle cycle in every 1,024 cycles whenever
-  ``clk_rxphy`` is the faster. The RX FIFO is sized for that and for nothing more.
-* The DIMM keeps the link rules of the interface specification. On each initialization
-  flit it accepts from the host, it must finish or drop all earlier commands and discard
-  their responses before it answers (section Initialization).
-* A half-flit that breaks the framing is dropped by the block's receiver, which then
-  treats the flit as lost and recovers it by replay.
-
-Fabric
-------
-
-* A command is held steady until it is accepted. ``fab_cmd_ready`` does not depend on
-  ``fab_cmd_valid``.
-* A write has two data beats, each with its own 32 mask bits and 8 metadata bits. The
-  beats may come before, with or after the command and in either order, but a beat for a
-  write tag must not be sent twice before that tag's completion.
-* A read tag may be reused from the cycle after its last response beat, and a write tag
-  from the cycle after its completion.
-* Read data and write completions have no ready, and the fabric must take them in any
-  cycle. Cancels have no ready either and are dropped while ``clk_core`` is in reset.
-* Commands to the same line reach the DIMM in the order they were accepted. Other
-  commands may be reordered, and their responses come back in any order.
-
-Register ring
--------------
-
-``ring_in_valid`` and ``ring_in_packet[47:0]`` enter on the west edge from the
-neighbouring node, and ``ring_out_valid`` and ``ring_out_packet[47:0]`` leave on the east
-edge to the next one. Each way has a 4 ns budget for the channel between the blocks. A
-packet leaves the node two ``clk_ring`` cycles after it enters. ``ring_node_id[3:0]`` is
-static and must be unique among the nodes of the ring. The packet format and the
-register map are in the interface specification (section Registers).
+Traffic can start only when all four are high. After a ``clk_core`` reset the fabric
+ready outputs stay low until the ring node has transferred ``CONFIG`` again, which needs
+``clk_ring`` running and ``rst_ring_n`` high. The link comes up only when both PHY domains
+are out of reset, because each FIFO holds its pointers until both of its sides are.
 
 Scan
 ----
 
-The block has 16 scan chains with ``scan_in[15:0]`` and ``scan_out[15:0]`` on the west
-edge beside ``scan_en``. A chain never mixes clocks.
+The block has 16 scan chains, with ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``
+on the west edge. A chain never mixes clocks.
 
 ==========  ===============
 Chains      Clock
@@ -153,33 +227,104 @@ Chains      Clock
 15          ``clk_ring``
 ==========  ===============
 
-In ``shift`` mode all four clocks run at 100 MHz and ``scan_en`` is 1, which also opens
-every regional clock gate through its test pin. In ``func`` mode ``scan_en`` must be 0.
+Route-2's final netlist holds 17,585 scan stages in all, and the scan shift simulation
+passed through every chain. The chain stage cuts each clock's flops into chains of equal
+length and writes their order to ``build/flow/scan_chains.txt``, but no recorded run lists
+the length of each chain.
+
+In ``shift`` all four clocks run at 100 MHz and ``scan_en`` is 1, which also opens every
+regional clock gate through its test pin. The tester changes ``scan_en`` between the last
+shift edge and the capture edge, so the shift SDC times it from its port, with 4 ns of
+input delay against the clock of every chain, to every scan-enable pin and every regional
+gate at the 10 ns period. In ``func`` ``scan_en`` must be 0, and the functional SDC holds
+it there by case analysis.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on M9. Signals in the block use M1 to M7, and M8 and M9 carry
-only power. The static IR drop inside the block is held to 3% of the supply on each
-rail, at the workload power with 1.2 mW for each ``fakeram_256x64`` and 1.0 mW for each
-``fakeregfile_128x64``.
+``VDD`` and ``VSS`` are pins on M9, on straps that run north to south. The power grid
+assumes that the processor feeds each copy from bumps over it at a 40 um pitch for each
+rail, with the current entering at one point on the M9 strap under each bump. Measured
+from the lower left corner of the die, the feed points are at x = 31.08 + 40k um for
+``VDD`` (9 straps) and x = 11.08 + 40k um for ``VSS`` (10 straps), each at y = 22.12 and
+62.12 um, so 18 points for ``VDD`` and 20 for ``VSS``. Copies placed at a pitch that is a
+multiple of 40 um along the strip keep these points under the same bump grid. Other bump
+positions change the drop, and the analysis must then be run again with them.
 
-That figure assumes that the processor feeds the block from bumps over it at a 40 um
-pitch for each rail, with the current entering at one point on the block's M9 strap under
-each bump. A different bump pitch or position changes the block's drop. The drop in the
-processor's grid down to those points comes on top of the block's 3%, so the chip's
-budget for that rail must leave room for it.
+=========================================  ====================================================  ==========
+Figure                                     Value                                                 Run
+=========================================  ====================================================  ==========
+static drop, ``VDD``                       3.22% (22.5 mV) at ``u_staging.u_data_0`` on the      signoff-2
+                                           west edge, against 3%
+static drop, ``VSS``                       within 3%                                             signoff-2
+power of the workload run                  84.51 mW (``+test=workload``, ``func``), about        signoff-2
+                                           1.35 W for sixteen copies
+=========================================  ====================================================  ==========
 
-Not yet delivered
------------------
+The drop is judged at 3% of the supply on each rail, counting 1.2 mW for each
+``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_128x64``. The ``VSS`` figure of
+signoff-2 is only given as a pass, and the last value recorded is 3.5% (24.7 mV) in the
+older run signoff-1, on the weaker grid of that run. The drop in the processor's grid down
+to the feed points adds to the block's drop, so the chip's budget for each rail must leave
+room for both. Since route-2 the M9 straps have been widened from 1.6 to 2.0 um and the
+staging SRAMs have M5 straps four times as dense, but no run has built that grid yet.
 
-The RTL is frozen, and its testbench, the constraints of both modes and the flow scripts
-are complete. The frozen RTL has been taken through scan stitching, the clock trunk and
-trees, timing repair and routing to a GDS twice, and the whole sign-off has run on each.
-The first (run signoff-1) failed on DRC at the pins, slew, setup on the PHY receive enable,
-static IR drop and the RTL comparison; the second (run signoff-2) still misses hold on
-seven scan-input hops by up to 3.2 ps and the VDD drop at one SRAM (3.22% against 3%).
-The views in the table above are therefore not delivered yet, and none of the block's
-figures is signed off. The ``clk_core`` insertion is above its target (428.9 ps at SS
-against 350 ps, skew 82.5 ps against 80 ps, run route-2), so a chip team should not yet
-budget the fabric interface on the block's clock latency.
+Estimates from the SRAM models
+------------------------------
+
+The kit gives both SRAM macros only a typical abstract (0.7 V, 25 C), with 218 ps from
+clock to read data and 50 ps of setup at every corner. The SDC derates the SRAMs by 10%
+each way and their setup checks by 10% more. The following rest on these models or on
+fixed figures in place of them, and are estimates:
+
+* Every setup and hold slack on a path that starts or ends at an SRAM, at both corners.
+* The SRAM power counted in the static drop. It is the specification's fixed 1.2 mW and
+  1.0 mW per macro (10.8 mW for the ten), not a figure from a model.
+* The ``VDD`` drop of signoff-2, whose worst point is at a staging SRAM.
+
+The kit has no layout for the SRAMs either, so they are empty cells in the GDS, and DRC
+and LVS of the block do not cover their inside. The chip must merge real macros in their
+place.
+
+Requirements on the neighbours
+------------------------------
+
+The rules at each interface are in the interface specification, and the points below are
+the ones that the neighbours must keep.
+
+* The fabric keeps each command steady until it is accepted, takes every read beat and
+  write completion in the cycle it comes, and does not reuse a tag before the rules allow
+  (sections Fabric command to Fabric write completion).
+* The receive PHY leaves gaps that compensate the drift between ``clk_rxphy`` and
+  ``clk_core`` (section PHY receive). The RX FIFO is sized for that and nothing more.
+* The DIMM answers initialization as section Initialization requires, and sends a
+  control flit within the bound of section Replay after it accepts a replay flit. The
+  time left there for both PHYs and the DIMM's own pipeline is an assumption of the
+  specification.
+* ``ring_node_id`` is static and unique among the nodes of the ring (section Register
+  ring).
+
+Open items
+----------
+
+Each row of ``signoff/pending`` stands for a target that route-2 or signoff-2 missed.
+
+====================================  ============================================================  ==========
+Item                                  Figure                                                        Run
+====================================  ============================================================  ==========
+hold                                  -3.2 ps at SS (one endpoint) and -1.5 ps at FF (six           signoff-2
+                                      endpoints, -6.5 ps in all), in ``func`` and ``shift``, all
+                                      on direct scan-input hops
+static drop, ``VDD``                  3.22% (22.5 mV) at ``u_staging.u_data_0``, against 3%         signoff-2
+``clk_core`` insertion                428.9 ps at SS against 350 ps (301.9 ps at FF)                route-2, extracted
+``clk_core`` skew                     82.5 ps at SS and 80.5 ps at FF against 80 ps, set inside     route-2, extracted
+                                      ``rxreturn`` alone
+====================================  ============================================================  ==========
+
+The hold misses were repaired on global-route parasitics with a margin that extraction
+used up. The ECO stage that repairs them on extracted parasitics is now part of the flow,
+but it has not completed on a recorded database (run eco-1 stopped with RSZ-0074). The
+``clk_core`` insertion and skew are set by ``rxreturn``, whose registers spread over 192
+by 58 um and took five buffer levels below the gate in route-2. The current flow builds
+three levels below each gate, but no run has measured it yet. Until the insertion meets
+350 ps, the chip team should not budget the fabric interface on the block's clock latency.

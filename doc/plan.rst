@@ -33,7 +33,7 @@ east, and each region has its own clock gate.
    * - ingress
      - ``u_ingress``, ``u_staging``
      - Registers every fabric input. Holds the command queue of ``QUEUE_DEPTH`` entries
-       (16, accepted 12 to 24) with an age matrix for oldest-first order and a same-line
+       (12, accepted 12 to 24) with an age matrix for oldest-first order and a same-line
        hazard matrix filled at insert. Stages the write data of 64 lines, indexed by the
        write tag, with the per-tag state bits in flops.
    * - sched
@@ -519,7 +519,41 @@ counted on four, and the other regions are padded to it.
 
 The cell count is well above the estimate, mostly in flops: the RX parser's double hold
 buffer (six data flits), the TX FIFO of 16 half-flits, the RX FIFO, the queue with its
-matrices and the packer's output queue, all 256 bits wide or more. The queue depth moves
-the count little (82,449 cells at 12 entries against 84,589 at 16, on the RTL of place-2),
-so the planned 16 are kept. The core kept its height and grew in length to hold 52% at the
-floorplan.
+matrices and the packer's output queue, all 256 bits wide or more. The core kept its height
+and grew in length to hold 52% at the floorplan.
+
+Size by unit
+~~~~~~~~~~~~
+
+The table below is a hierarchical synthesis of the current RTL with ``QUEUE_DEPTH`` 12
+(``make unit-sizes``, which keeps every unit as a module so that its cells can be counted
+apart). Flat synthesis of the same RTL, which the flow uses, gives 83,617 cells, because
+it merges and optimizes across the unit boundaries.
+
+==========  ===============  =======  ======  =========  ======
+Region      Instance         Cells    Flops   Area um2   Macros
+==========  ===============  =======  ======  =========  ======
+ingress     ``u_ingress``      6,189   1,301      813.1       0
+ingress     ``u_staging``      3,397     640      439.8       5
+sched       ``u_sched``        8,212   1,493    1,055.8       0
+sched       ``u_tags``         2,307     384      308.7       1
+txframe     ``u_txframe``      7,393     964    1,072.1       4
+txframe     ``u_txfifo``      19,744   4,438    2,667.5       0
+rxreturn    ``u_rxfifo``       9,261   2,361    1,402.0       0
+rxreturn    ``u_rxparse``     21,325   3,882    2,880.4       0
+rxreturn    ``u_return``       5,884   1,261      788.6       0
+ring        ``u_ring``         2,056     499      286.5       0
+top         the rest             107      28       15.8       0
+total                         85,875  17,251   11,730.4      10
+==========  ===============  =======  ======  =========  ======
+
+Three units hold 58% of the cells: the RX parser, the TX FIFO and the RX FIFO. The TX
+FIFO's 16 half-flit entries alone take about 4,100 of its 4,438 flops. Going from 16 to 12
+queue entries saved about 2,100 cells at synthesis (82,449 against 84,589 on the RTL of
+run place-2), mostly in the age and hazard matrices, which grow with the square of the
+depth. The estimate of 48,000 cells counted 12,000 flops, and the design has
+17,251, most of them in 256-bit registers that the interface specification requires.
+
+After placement the flow adds cells that are not in the RTL: the clock trees, hold buffers,
+tie cells, port buffers and repair buffers. Their counts on the final database come from
+the cell report and are given with the final run in the Measured figures above.

@@ -470,3 +470,76 @@ Passed: lock, size, design, placement, structure, bench, grid, coverage, equiv, 
 gatesim (24 of 24), lvs, power (84.51 mW), macros, parasitics, corners, routing,
 constrained, exceptions, clocks, sdc and goals. Open: mutants, 25 of 30.
 
+
+Runs on route-2's database and on the fenced placement
+------------------------------------------------------
+
+The four runs below were made on a build machine that was replaced before their records
+were written, and their logs and databases went with it. Their figures are taken from the
+notes made at the time, and no picture or report excerpt survives.
+
+eco-2
+~~~~~
+
+The ECO stage was tried again on route-2's ``11_route.odb``. Extraction in a session
+rewrote the routed wires of the database it ran on (route-2's wires came back in other
+shapes on M2 to M6), so a session that extracts now never writes the database that goes on
+to fill and the GDS (``flow/parasitics.tcl``). A detailed route of the whole block inside
+the ECO took more memory than a share of the machine while the other runs went on. The
+stage was rewritten as three sessions (plan, edit, check), with swaps of threshold voltage
+first, since a swap leaves every wire in place, and delay cells only for what the swaps
+leave. That version had not completed on a routed database when the machine was replaced.
+
+place-3
+~~~~~~~
+
+Placement of the current RTL (``QUEUE_DEPTH`` 12) with a fence for each region over its
+derived span, to hold each region's registers within it. Every cell joined the group of its
+region. The fenced placement was by wire length and density alone, because the placer's
+timing mode adds buffers that join no group.
+
+===============================  ===============  ==============
+Figure                           place-2          place-3
+===============================  ===============  ==============
+setup WNS after repair           +4.5 ps          -284 ps
+setup WNS before repair          --               -1,083 ps
+failing endpoints                0                1,149
+cells                            83,202           86,923
+utilization                      --               58.5%
+SLVT share                       --               5.3%
+===============================  ===============  ==============
+
+The paths between regions became too long to repair. A second fenced placement with timing
+weights came to -278 ps. The fences are kept in ``flow/place.tcl`` but switched off. Two
+causes were mixed in this run and not separated: the fences themselves and the placement
+without the timing mode. The fences were created with the database's default region type,
+which the placer treats as inclusive.
+
+cts-2
+~~~~~
+
+The new trees below the regional gates (``flow/cts.tcl``: spine, mid and leaf buffers
+built by script, three LVT levels, SRAM clock pins one level up) on place-3's fenced
+database, with placement parasitics:
+
+=============  ==========  ========  ========
+Clock          Corner      Max (ps)  Skew (ps)
+=============  ==========  ========  ========
+``clk_core``   SS          320.3     42.5
+``clk_core``   FF          206.0     32.7
+``clk_txphy``  SS          214.3     30.5
+``clk_rxphy``  SS          231.4     11.0
+=============  ==========  ========  ========
+
+The gating share was 98.3%. These figures hold only with the registers inside their spans,
+which the flow no longer makes. The port-register offsets noted at the time (-16.5 to
++6.4 ps) came from a working copy of the clock report, since the committed report then
+called a procedure that it did not define.
+
+chains-1
+~~~~~~~~
+
+Scan chains stitched after the tree on cts-2's database, followed by the timing repair in
+``func``. A scan hop between two flops of one clock leaf had 10 to 17 ps of hold slack at
+FF, so the 15 ps hold margin of route-2 buffered about one hop in ten. The margin was set
+to 10 ps, and the ECO is meant to close the rest on extracted parasitics.

@@ -262,6 +262,64 @@ foreach region $regions {
   }
 }
 
+# clk_core trunk
+# Every buffer from the clk_core pin down to the regional gates and the
+# ungated branch buffers, with its cell, place and late arrival at its output.
+say ""
+say "clk_core trunk at $corner (place of the cell's origin in um, late arrival and slew at its output in ps)"
+say [format "  %-34s %-22s %8s %8s %8s %7s" instance cell x y arrival slew]
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return $iterm }
+  }
+  return NULL
+}
+set trunk_cells 0
+set clock_bterm [$block findBTerm clk_core]
+set frontier [expr {$clock_bterm eq "NULL" ? {} : [list [$clock_bterm getNet]]}]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set gate [regexp {^u_cg_.*\.u_icg$} $name]
+      if {!$gate && ![regexp {^(BUF|CKINV|INV)} $master]} continue
+      set output [output_pin $inst]
+      if {$output eq "NULL"} continue
+      set pin [get_pins $name/[[$output getMTerm] getName]]
+      lassign [$inst getLocation] x y
+      say [format "  %-34s %-22s %8.2f %8.2f %8.1f %7.1f" $name $master [expr {$x / $dbu}] [expr {$y / $dbu}] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+      incr trunk_cells
+      if {!$gate && ![regexp {_free_buffer$} $name] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+    }
+  }
+  set frontier $next
+}
+if {!$trunk_cells} { fail trunk "no buffer or gate found below the clk_core pin" }
+
+# Segments of each region: pin to the gate's clock input, the gate, and
+# below the gate to the latest register or SRAM
+say ""
+say "clk_core segments at $corner (late arrival, ps)"
+say [format "  %-10s %12s %12s %12s %12s %12s" region "gate CLK" "gate GCLK" "latest sink" "gate delay" "below gate"]
+foreach region $regions {
+  set gate u_cg_${region}.u_icg
+  set key "clk_core gated $region"
+  if {[$block findInst $gate] eq "NULL" || ![dict exists $groups $key]} {
+    fail segments/$region "no regional gate or no sinks behind it"
+    continue
+  }
+  set clock_in [get_property [get_pins $gate/CLK] arrival_max_rise]
+  set clock_out [get_property [get_pins $gate/GCLK] arrival_max_rise]
+  set latest [lindex [summary [dict get $groups $key]] 2]
+  say [format "  %-10s %12.1f %12.1f %12.1f %12.1f %12.1f" $region $clock_in $clock_out $latest \
+    [expr {$clock_out - $clock_in}] [expr {$latest - $clock_out}]]
+}
+
 # Port registers against their clock's mean arrival
 # Each register of a port path is held within sign-off's window of its clock's
 # mean arrival: 5% of the period, and at least 30 ps. The mean and each
@@ -279,6 +337,15 @@ foreach inst [concat [get_fanout -from $budgeted_inputs -endpoints_only -flat -o
     [get_fanin -to [get_ports -filter "direction == output"] -startpoints_only -flat -only_cells]] {
   set register [sta::sta_to_db_inst $inst]
   if {$register ne "NULL"} { dict set port_registers [$register getName] 1 }
+}
+proc mean_clock_arrival {clock} {
+  global groups
+  set midpoints {}
+  foreach entry [dict get $groups $clock] {
+    if {![lindex $entry 4]} { lappend midpoints [lindex $entry 1] }
+  }
+  if {![llength $midpoints]} { error "no registers on $clock" }
+  return [expr {[tcl::mathop::+ {*}$midpoints] / [llength $midpoints]}]
 }
 set offsets [dict create]
 foreach name [dict keys $port_registers] {
