@@ -81,8 +81,8 @@ foreach inst [$block getInsts] {
 # clk_core trunk
 # The root buffer sits in the rows nearest the north pin, so the port drives
 # only a short wire, and drops to the trunk. The trunk feeds one branch
-# buffer for each region, midway to the tap at the centre of the region, so
-# every tap has the same depth. The branch buffer drives the tap itself: a
+# buffer for each region, midway to the region's tap, so every tap has the
+# same depth. The branch buffer drives the tap itself: a
 # second buffer at the tap cost the latest region 25 to 30 ps in run route-1.
 set core_net [[$block findBTerm clk_core] getNet]
 set core_sinks {}
@@ -93,11 +93,30 @@ set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set trunk [add_buffer clk_core_root_buffer $trunk_root_cell $root_x [expr {$core_uy - $row_height}] $core_net clk_core_trunk]
 
+# Each tap goes to the middle of its gated registers, from the 5th to the
+# 95th percentile of their x, rather than the middle of the region's span:
+# the timing-driven placer pulls some registers of a region far into its
+# neighbours, and a gate at the span's centre reached them last.
+proc register_middle {region} {
+  global block
+  set gate [$block findInst u_cg_${region}.u_icg]
+  set xs {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [um $x]
+  }
+  set xs [lsort -real $xs]
+  set count [llength $xs]
+  return [expr {([lindex $xs [expr {$count / 20}]] + [lindex $xs [expr {$count * 19 / 20}]]) / 2}]
+}
+
 set taps [dict create]
 set trunk_nets [list [$core_net getName] [$trunk getName]]
 foreach region {ingress sched txframe rxreturn} {
+  set tap_x [register_middle $region]
   lassign [region_x $region] region_lx region_ux
-  set tap_x [expr {($region_lx + $region_ux) / 2}]
+  puts [format "Tap %s at x = %.2f um, span centre %.2f um" $region $tap_x [expr {($region_lx + $region_ux) / 2}]]
   set middle_x [expr {($root_x + $tap_x) / 2}]
   set tap [add_buffer clk_core_${region}_trunk_buffer $trunk_buffer_cell $middle_x $trunk_y $trunk clk_core_${region}_tap]
   lappend trunk_nets [$tap getName]
@@ -227,6 +246,8 @@ proc centre {sinks} {
 }
 
 set tree_levels {spine mid leaf}
+# A spine buffer serves at most this much of a region's length.
+set tree_spine_reach 80.0
 foreach region {ingress sched txframe rxreturn} {
   set gated [[[$block findInst u_cg_${region}.u_icg] findITerm GCLK] getNet]
   set sinks {}
@@ -239,6 +260,9 @@ foreach region {ingress sched txframe rxreturn} {
   set leaves [expr {int(ceil([llength $sinks] / double($tree_leaf_sinks)))}]
   set mids [expr {int(ceil($leaves / double($tree_fanout)))}]
   set spines [expr {int(ceil($mids / double($tree_fanout)))}]
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spines [expr {max($spines, int(ceil($extent / $tree_spine_reach)))}]
   set counts [dict create spine 0 mid 0 leaf 0]
 
   set groups [list [list $gated $sinks $spines]]
