@@ -190,6 +190,19 @@ clock-report: $(CLOCK_DB)
 	  cat $(FLOW_BUILD)/clock_report.$$corner.txt || status=1; \
 	done; exit $$status
 
+# Setup and hold at each regional gate's enable, in both modes at SS and FF,
+# on the final netlist with the parasitics that GATE_SPEF names (by default
+# the extraction of the clock report; the kit has one set of RC rules for
+# every corner). One mode and corner a session.
+GATE_SPEF ?= $(FLOW_BUILD)/clock_report.SS.spef
+.PHONY: gate-enables
+gate-enables:
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  NETLIST=$(FLOW_BUILD)/final.v SPEF=$(GATE_SPEF) MODE=$$mode CORNER=$$corner \
+	    $(STA_RUN) scripts/gate_enables.tcl > $(FLOW_BUILD)/gate_enables.$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E "^GATE" $(FLOW_BUILD)/gate_enables.$$mode.$$corner.log || { tail -5 $(FLOW_BUILD)/gate_enables.$$mode.$$corner.log; status=1; }; \
+	done; done; exit $$status
+
 # Hand-off views
 # Built from the final database into VIEWS_DIR, and each read back by the
 # tool that consumes it: a view that can't be read fails the target. The

@@ -381,3 +381,122 @@ the middle of a replay, and found them sound. It found the three cases below.
        cycles of the hold-off may or may not start a second replay. Both are correct,
        since a second replay loses nothing.
      - ``+test=link`` (a request 88 cycles after a replay, well inside the hold-off)
+
+Review of the floorplan and clock change
+----------------------------------------
+
+The derived region spans, the unfenced placement and the new trees below the regional
+gates were reviewed once by a reviewer given the requirements, the plan, the changed flow
+scripts and their figures. The review ran alongside the first full run of the change
+(route-3's tree stage, run cts-3), not before it. The reviewer ran no flow stage, and its
+delay figures came from its own wire and cell model, so they are estimates. It found the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Finding
+     - Severity
+     - Action
+     - Status
+   * - F1
+     - Without fences the ``rxreturn`` registers spread over most of the strip, and a
+       three-level tree from a gate at the centre of the region's span cannot reach
+       350 ps and 80 ps. Estimated 440 ps for a uniform spread.
+     - serious
+     - Measured in cts-3: 402.4 ps and 99.2 ps at SS on placement parasitics. Each tap
+       now goes to the middle of its gated registers, and a region gets a spine for
+       every 80 um of its registers (cts-4: 343.4 ps and 61.2 ps).
+     - fixed at the tree stage; the extracted figures are route-3's
+   * - F2
+     - The clock report called a procedure that nothing defined, so it stopped before
+       any verdict.
+     - serious
+     - The mean arrival of a clock's registers is defined in the report, as sign-off
+       takes it (midpoint of early and late, over the clock's flops).
+     - fixed
+   * - F3
+     - The decision to drop the fences rests on one run (place-3) that also left out
+       the placer's timing mode, and the fences were inclusive regions by default.
+     - serious
+     - place-3 is recorded with both causes named. A fence on the ``rxreturn``
+       registers alone, with timing-driven placement, was not tried, because the taps
+       of F1 reached the clock targets on placement parasitics without one.
+     - open as an alternative, not needed at the tree stage
+   * - F4
+     - Pad buffers are timed stacked at the gate before legalization, which fits the
+       10 to 20 ps by which padded regions came out later once extracted.
+     - minor
+     - Not changed. The extracted figures of route-3 show the gap.
+     - open
+   * - F5
+     - Port registers of ``fab_rd`` and ``fab_wr_done`` lie far west of their pins, in
+       the tail of ``rxreturn``, and may leave the 62.5 ps window.
+     - minor
+     - Measured in cts-3: +66.7 ps, outside the window. With the taps of F1, +36.2 ps
+       (cts-4).
+     - fixed at the tree stage
+   * - F6
+     - The hold margin went from 15 to 10 ps while the closure rests on an ECO that had
+       not completed a run.
+     - minor
+     - Kept at 10 ps. The ECO stage is the default before fill and is recorded with
+       route-3.
+     - see route-3
+   * - F7
+     - SRAM clock pins hang one level up. This helps hold at their inputs, at an
+       unmeasured setup cost, and the report neither lists SRAM offsets nor checks the
+       depth rule.
+     - note
+     - Not changed.
+     - open
+   * - F8
+     - The clock root buffer sits over the east replay pair and is legalized into its
+       pin channel.
+     - note
+     - Not changed. Detailed routing of route-3 shows whether the channel suffers.
+     - open
+   * - F9
+     - The span model reproduces the spans. A region held at its pin-pitch width is
+       rounded to the nearest site and could fall short of it, and the tag SRAM is
+       142 um from ``rxreturn``, whose lookups cross ``txframe``.
+     - minor
+     - Not changed. The width rounding stops the floorplan with an error if it bites.
+     - open
+   * - F10
+     - The plan described a fixed trunk band, span-centre taps, a fanout of 14 and
+       the tree builder below the gates, none of which the flow now does.
+     - minor
+     - The plan's floorplan and clock sections describe the flow as built.
+     - fixed
+
+Found while testing the surviving mutants
+-----------------------------------------
+
+Mutant 90 (the acknowledgement timer's re-arm condition stuck at 0) survived every bench
+run. Working out why showed a fault in the design, not in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - T1
+     - The framer holds its acknowledgement timer while its replay request is set. With
+       the block idle, a corrupted DIMM control flit is counted as a link error, but no
+       control flit carrying the replay request follows (none within 2,000 cycles in a
+       directed run), so the link recovers only by the DIMM's replay time-out. This
+       breaks rule 4 of Sending and case M3's fix, which the bench checked only with
+       traffic flowing. The mutant, which lets the timer run, sent the request after
+       43 cycles.
+     - serious
+     - Let the timer run while the request stays set, so that an owed control flit goes
+       out within ``ACK_INTERVAL`` cycles, and add the directed case to ``+test=link``.
+     - open: the RTL of the layout runs is unchanged, and no bench case for it is in the
+       bench yet, because it fails on this RTL

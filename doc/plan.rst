@@ -276,7 +276,7 @@ Clocks, resets and modes
      - Scan chains
    * - ``clk_core``
      - 1.25 ns
-     - fabric, middle of the north edge
+     - fabric, north edge over the east replay pair
      - four regions through their gates, all SRAMs, TX FIFO storage
      - 0 to 11
    * - ``clk_txphy``
@@ -320,34 +320,52 @@ handshake are not reset.
 Clock trunk and regional gates
 ------------------------------
 
-``clk_core`` enters at the middle of the north edge (x = 164 um) and drops on M7 to a
-buffered trunk on M6. The trunk runs west and east at about y = 37 um, in the 6.48 um
-logic band between the tops of the south macros (33.6 um) and the bottoms of the replay
-SRAMs (40.08 um). It has four taps, one at the centre of each region. Each tap drives its
-region's gate (``ICGx*_ASAP7_75t_L`` in ``elara_clock_gate``, test pin on ``scan_en``) and
-a small ungated branch. The trunk buffers are placed by script and the taps are balanced
-in delay, which pads the two near taps to the two far ones. The tree builder then builds
-one tree below each gate output and each ungated branch, all named in the script. The
-ungated branch is padded to the depth of the gated one, so that ungated capture flops
-arrive with the port registers of their region.
+``clk_core`` enters on the north edge over the east replay pair (x = 191.8 um) and feeds
+a root buffer in the top row. The root drives the trunk, which drops to y = 37.9 um,
+midway between the tops of the south macros and the bottoms of the replay SRAMs, and runs
+west and east on M6. The trunk feeds one branch buffer for each region, midway between
+the root and the region's tap, and each branch buffer drives its tap directly. The tap of
+a region is at the middle of its gated registers (from the 5th to the 95th percentile of
+their x), not at the middle of its span, because the timing-driven placer pulls some
+registers of a region well into its neighbours. Each tap drives its region's gate
+(``ICGx8DC_ASAP7_75t_L`` in ``elara_clock_gate``, test pin on ``scan_en``) and a small
+ungated branch. The enable flop sits beside the gate on the ungated branch.
+
+Below each gate the flow builds three LVT levels itself, rather than leaving them to the
+tree builder, which took the largest region five levels deep. The registers are split
+by count along the longer side of their box: spine buffers (``BUFx16f``), one for every
+eight mid buffers and at least one for every 80 um of the region's registers, then mid
+buffers (``BUFx16f``) each over eight leaves, then leaf buffers (``BUFx12f``) each over
+about 28 registers. Every buffer sits at the centre of its loads. Registers that end up
+more than 40 um from their leaf buffer move, in groups of neighbours, to a buffer of their
+own. Each SRAM clock pin gets its own buffer beside it, fed from the mid level, because
+its two large pins on a shared leaf slowed that leaf's edge. The ungated branches and the
+PHY and ring clocks get ordinary trees from the tree builder.
+
+The regions are then balanced. Each ungated branch is padded with small buffers until its
+registers see the clock with the gated ones, and each region earlier than the latest gets
+pad buffers at its tap, chosen from several drive strengths, until its mean arrival is
+within a few picoseconds of the latest region's.
 
 ===================================================  ==============
 Segment at SS                                        Budget
 ===================================================  ==============
-pin to tap, LVT trunk buffers (up to 168 um)         about 150 ps
-regional clock gate                                  about 50 ps
-below the gate, at most three LVT levels             about 130 ps
-total to a flop or SRAM clock pin                    about 330 ps
+pin to tap (root, trunk and branch buffer)           about 110 ps
+regional clock gate                                  about 35 ps
+below the gate, three LVT levels                     about 200 ps
+total to a flop or SRAM clock pin                    at most 350 ps
 ===================================================  ==============
 
-The total leaves 20 ps below the limit of 350 ps. Three levels with a fanout of about 14
-reach 14^3 = 2,744 sinks, enough for the largest region's 2,500 or so flops. RVT clock
-cells would put the far taps alone near 395 ps, so the clock buffers and gates are LVT.
-Skew is held to 80 ps over the whole block, not only within a region, and port registers
-stay within 62.5 ps of their clock's mean arrival, as the sign-off port check requires.
-The PHY clocks have no gates and get ordinary trees within the same 350 ps and 80 ps. The
-clock report gives insertion and skew per region at each corner, and each gate's fanout,
-depth, slew and enable slack.
+The budgets come from the tree stage of run cts-4 on placement parasitics, where the
+latest region, ``rxreturn``, spent 107.9 ps to its gate, 33.9 ps in it and 201.6 ps below
+it. The extracted figures of the final run are in the clock report (Measured figures
+below). RVT clock cells would put the far taps alone near 395 ps, so the clock buffers
+and gates are LVT. Skew is held to 80 ps over the whole block, not only within a region,
+and port registers stay within 62.5 ps of their clock's mean arrival, as the sign-off
+port check requires. The PHY clocks have no gates and get ordinary trees within the same
+350 ps and 80 ps. The clock report gives insertion and skew per region at each corner,
+the register box of each region, each trunk cell with its place and arrival, and each
+gate's fanout, depth, slew and enable slack.
 
 A gate at a tap sees its clock earlier than the flops below it, so its enable is a flop
 placed beside the gate on the ungated branch. The enable is computed one cycle ahead from
@@ -389,18 +407,31 @@ RTL freeze.
 Regions and macros
 ~~~~~~~~~~~~~~~~~~
 
-==========  ============  ======  ===========================================================
-Region      x (um)        Tap x   Macros
-==========  ============  ======  ===========================================================
-ingress     0 to 82       41      five staging SRAMs along the south edge, all ``MY``
-sched       82 to 144     113     read tag SRAM along the south edge near the east end, ``MY``
-txframe     144 to 243    193     four replay SRAMs along the north edge, two facing pairs
-rxreturn    243 to 328    285     none
-==========  ============  ======  ===========================================================
+The floorplan stage derives each region's span from what it holds: the synthesized cell
+area of its units at the mean density of the core's free area, plus its macros with their
+halos, and at least the width that its macro rows and its pin groups need. The spans are
+written into the database (the string property ``region_spans``), and the pins, macros,
+taps and gates are placed from them. With ``QUEUE_DEPTH`` 12 they came out as below
+(run route-3). The tap is where the tree stage put it, at the middle of the region's gated
+registers.
 
-The spans are starting values taken from what each region holds, and the first placement
-may move them. txframe is the widest region because its four replay SRAMs need
-4 x 16.72 um plus two pin channels.
+==========  ===============  ============  ===========================================================
+Region      x (um)           Tap x (um)    Macros
+==========  ===============  ============  ===========================================================
+ingress     1.08 to 74.30    58.8          five staging SRAMs along the south edge, all ``MY``
+sched       74.30 to 110.38  67.1          read tag SRAM along the south edge near the east end, ``MY``
+txframe     110.38 to 247.16 186.9         four replay SRAMs along the north edge, two facing pairs
+rxreturn    247.16 to 384.48 233.9         none
+==========  ===============  ============  ===========================================================
+
+The spans hold each region's pins and macros, but not all of its registers. The placer is
+timing driven and pulls registers toward the logic they talk to, so ``rxreturn``'s
+registers reach west to x = 67 um, toward the read tag SRAM in sched, and the sched and
+ingress registers overlap. Fences that held every region's cells within its span cost
+about 280 ps of setup on the paths between regions (run place-3), so the flow does not
+use them, and the clock tree follows the registers instead. txframe is wide because its
+four replay SRAMs need 4 x 16.72 um plus two pin channels, and rxreturn because it holds
+43% of the flops.
 
 Both macros have all their signal pins on M4 along one vertical edge, the west edge at
 ``R0``.
@@ -412,8 +443,8 @@ face each other across one shared channel. The pairs stand back to back. Below t
 SRAMs, txframe has a 40 um logic band for the framer and the TX FIFO, next to its south
 pins.
 
-The ``clk_core`` pin at the middle of the north edge lies over the west replay pair. The
-macros obstruct only M1 to M4, so the drop to the trunk runs on M7 above them.
+The ``clk_core`` pin on the north edge lies over the east replay pair. The macros obstruct
+only M1 to M4, so the drop to the trunk runs above them.
 
 Pins
 ~~~~

@@ -543,3 +543,97 @@ Scan chains stitched after the tree on cts-2's database, followed by the timing 
 ``func``. A scan hop between two flops of one clock leaf had 10 to 17 ps of hold slack at
 FF, so the 15 ps hold margin of route-2 buffered about one hop in ten. The margin was set
 to 10 ps, and the ECO is meant to close the rest on extracted parasitics.
+
+cts-3
+-----
+
+The current RTL and flow at commit ``134cda2`` from synthesis (``make signoff
+SIGNOFF_FLAGS=--record THREADS=8 ROUTE_THREADS=14`` in a clean clone), unfenced, with the
+three-level trees below gates at the centres of the derived spans. Synthesis gave 83,617
+cells, and placement met timing with ideal clocks::
+
+    all        wns 4.1 ps  tns 0.0 ps
+    cells 82433  cell area 12910.9 um2  macro area 4494.3 um2  core 31469.5 um2  utilization 55.3%
+    flavours LVT 22571  RVT 57063  SLVT 2799 (3.4% SLVT)
+
+The clock report of the tree stage (``7_cts.odb``, placement parasitics, SS) missed the
+insertion, skew and port-register targets, all in ``rxreturn``::
+
+    clk_core                    14309    303.2    402.4    331.5    99.2      48.4      3
+    clk_core rxreturn            5163    303.2    402.4    333.9    99.2      42.1      3
+    rxreturn      5163    67.39   371.68     1.35    82.89  304.29   81.54
+    rxreturn          134.3        166.3        402.4         32.0        236.2
+    FAIL port/clk_core: 665 registers within -25.9 and +66.7 ps of the mean, window 62.5 ps
+
+The ``rxreturn`` registers span x = 67 to 372 um, and the gate sat at x = 316.6 um, the
+centre of the region's span. The port registers of ``fab_rd`` and ``fab_wr_done`` were
+placed at x = 96 to 125 um, toward the read tag SRAM in sched that the read return looks
+up, about 250 um from their pins and from the gate. With only three spine buffers the
+gate drove a 117 um wire to the west spine (45 ps), and the west mid buffers sat 89 um
+further on. The run was stopped in its timing stage to give the machine to route-3, since
+its tree could not meet the targets.
+
+.. image:: cts-3.png
+   :width: 100%
+
+The picture shows the cause: the ``rxreturn`` cells (pink) reach into ``txframe`` as far
+as the sched region, and the gate diamond of ``rxreturn`` sits far east of them.
+
+cts-4
+-----
+
+The tree stage alone on cts-3's placement, with each tap at the middle of its region's
+gated registers (5th to 95th percentile of x) and a spine buffer for every 80 um of the
+region's registers. Placement parasitics, SS:
+
+=============================  ==========  ==========
+Figure                         cts-3       cts-4
+=============================  ==========  ==========
+``clk_core`` insertion         402.4 ps    343.4 ps
+``clk_core`` skew              99.2 ps     61.2 ps
+``rxreturn`` below its gate    236.2 ps    201.6 ps
+port registers from the mean   +66.7 ps    +36.2 ps
+``rxreturn`` tap x             315.8 um    233.9 um
+``rxreturn`` spines            3           4
+=============================  ==========  ==========
+
+Every target of the clock report passed (``CLOCK REPORT PASS (SS)``). The insertion
+leaves 6.6 ps, less than the 10 to 20 ps by which padded regions came out later once
+extracted in route-1 and route-2, so the extracted figures of route-3 decide. The change
+went into ``flow/cts.tcl`` at commit ``b48a262``.
+
+route-3
+-------
+
+The current RTL and flow at commit ``b48a262``, in a clean clone, by ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8 ROUTE_THREADS=14``. The stages up to placement were
+taken from cts-3's build folder, whose inputs were the same in content (the stages are
+stamped by content), so the run started at the tree stage.
+
+The tree stage gave the same figures as cts-4. Scan chains were then stitched along the
+trees: of 17,223 scan hops, 635 run between leaves, and 22 of them got a delay cell at the
+crossing (21 ``HB1xp67``, one ``HB4xp67``). Timing repair after the tree::
+
+    After the tree: setup WNS -48.6 ps TNS -10685.4 ps, hold WNS -36.4 ps TNS -12275.0 ps
+    After setup repair: setup WNS 3.0 ps TNS 0.0 ps, hold WNS -36.4 ps TNS -12275.0 ps
+    Hold buffers: 3 on scan inputs, 91 on SRAM inputs, 2430 functional; 22 delay cells from the chain stage
+    Placed: setup WNS 6.8 ps TNS 0.0 ps, hold WNS 1.4 ps TNS 0.0 ps
+
+The ``shift`` session added 59 more hold buffers (12 on scan inputs in all). Against
+route-2, which took 12,001 hold buffers in ``func``, 7,105 of them feeding only scan
+inputs, the chains that follow the tree leave almost no scan hop to repair.
+
+===========================  ===========  ===========
+Hold buffers after the tree  route-2      route-3
+===========================  ===========  ===========
+scan inputs only             7,105        12
+SRAM inputs                  --           91
+functional                   --           2,486
+all                          12,142       2,589
+===========================  ===========  ===========
+
+Global routing had no overflow (23.2% of the resources, 718,785 um), and the repair at
+global route ended with setup +19.5 ps and hold +7.2 ps (86,985 cells)::
+
+    Global route: setup WNS 2.1 ps TNS 0.0 ps, hold WNS -3.4 ps TNS -4.7 ps
+    After repair: setup WNS 19.5 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps

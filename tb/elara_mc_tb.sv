@@ -29,7 +29,9 @@ module elara_mc_tb;
   localparam real RETURN_BOUND = 12.0;
 
   // The RX FIFO may drop what arrives in the first five clk_rxphy cycles after
-  // a clk_rxphy reset, and takes every flit that starts later.
+  // a clk_rxphy reset, and takes every flit that starts later. Its write side
+  // opens in the fifth cycle at the earliest, so a flit that starts in the
+  // fourth is always lost.
   localparam int RX_RESTART_CYCLES = 5;
 
   // Line data limit of the workload. A control flit carries three slots and is

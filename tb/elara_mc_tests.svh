@@ -755,6 +755,32 @@
       fail($sformatf("the DIMM sent no response flit in cycle %0d after the clk_rxphy reset", RX_RESTART_CYCLES + 1));
     end
     check_link_counters(0, 0, $sformatf("a response flit in cycle %0d after a clk_rxphy reset", RX_RESTART_CYCLES + 1));
+
+    // A response held at the DIMM starts two cycles earlier, before the write side can
+    // open, so it is lost. Its data flit then comes where a control flit is expected,
+    // which the host counts as one link error before the DIMM replays.
+    begin
+      logic [31:0] earlier;
+      logic [31:0] later;
+      status_read(REG_LINK_ERRORS, earlier);
+      dimm.quiet = 1;
+      tag = free_read_tag(0, 127);
+      queue_read(7'(tag), traffic_addr(), 0, -1, 0);
+      wait_received(tag);
+      dimm.rx_loss_window = 1;
+      dimm.host_rr_allowance += 1;
+      reset_rxphy_quiet(10, RX_RESTART_CYCLES - 1);
+      dimm.rx_loss_window = 0;
+      if (dimm.resume_seq < 0) begin
+        fail($sformatf("the DIMM sent no response flit in cycle %0d after the clk_rxphy reset", RX_RESTART_CYCLES - 1));
+      end
+      wait_quiet();
+      status_read(REG_LINK_ERRORS, later);
+      if (later[15:0] != earlier[15:0] + 16'd1 || later[31:16] != earlier[31:16]) begin
+        fail($sformatf("a response flit in cycle %0d after a clk_rxphy reset: LINK_ERRORS rose by %0d errors and %0d replays, expected 1 and 0 because the flit must be lost",
+                       RX_RESTART_CYCLES - 1, later[15:0] - earlier[15:0], later[31:16] - earlier[31:16]));
+      end
+    end
     check_idle_status("resets");
   endtask
 
