@@ -16,17 +16,37 @@ set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 # Both corners in one mode
 # Corners, not scenes: the port budgets take their reference pins from the
 # SDC, which is read once, and every corner times them from its own arrival.
-proc read_timing {mode} {
-  global macro_libs flow_root dont_use_cells
+# The SDC is read after the parasitics. Its port budgets count from the
+# register nearest the clock's mean arrival, and chosen without wires that
+# register was 15 ps late at FF, which hid three input-port hold misses that
+# sign-off found (run route-3).
+proc read_libraries {} {
+  global macro_libs
   define_corners ss ff
   suppress_message STA 1212
   suppress_message STA 1111
   foreach lib [concat [cell_libs SS] $macro_libs] { read_liberty -corner ss $lib }
   foreach lib [concat [cell_libs FF] $macro_libs] { read_liberty -corner ff $lib }
+}
+
+proc read_constraints {mode} {
+  global flow_root dont_use_cells
   set ::clock_tree_built 1
   read_sdc $flow_root/constraints/elara_mc.$mode.sdc
   set_routing_rc
   set_dont_use $dont_use_cells
+}
+
+# Pins over their slew limit, with the limit, from the timer's report
+proc slew_violations {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+      lappend pins [list $pin $limit $slew]
+    }
+  }
+  return $pins
 }
 
 proc report_corner_figures {} {
@@ -106,7 +126,7 @@ proc insert_delay {name cell location {estimate 0}} {
 
 if {$phase eq "plan"} {
   read_db $out_dir/11_route.odb
-  read_timing $mode
+  read_libraries
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -115,6 +135,7 @@ if {$phase eq "plan"} {
   } else {
     read_routed_spef $out_dir/12_eco.routed.spef
   }
+  read_constraints $mode
   report_figures "Routed, $mode"
   report_corner_figures
 
@@ -122,12 +143,57 @@ if {$phase eq "plan"} {
   if {$mode ne "func"} {
     foreach edit [read_edits $out_dir/12_eco.func.edits] {
       lassign $edit kind name cell location
-      if {$kind eq "swap"} {
+      if {$kind in {swap resize}} {
         replace_cell $name $cell
       } else {
         insert_delay $name $cell $location 1
       }
       lappend edits $edit
+    }
+  }
+
+  # Slew
+  # A buffer whose net leaves a pin over its slew limit steps up the drive
+  # ladder of its flavour until every pin of the net is 3% inside the limit.
+  # In run route-3 one BUFx5 drove 49 loads at up to 327.8 ps against 320.
+  # A larger cell is wider, so the edit session legalizes it and routes its
+  # nets again.
+  set resizes 0
+  set buffer_ladder {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+  if {$mode eq "func"} {
+    set drivers [dict create]
+    foreach violation [slew_violations] {
+      lassign $violation pin_name limit slew
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+          dict set drivers [get_full_name [get_cells -of_objects $pin]] [list $net $limit]
+        }
+      }
+    }
+    dict for {name entry} $drivers {
+      lassign $entry net limit
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^BUFx([0-9a-z]+)_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
+        puts "ECO: $name ($master) drives pins over their slew limit and is no buffer, left alone"
+        continue
+      }
+      set ladder [lmap size $buffer_ladder {string cat BUFx $size _ASAP7_75t_ $flavour}]
+      set start [lsearch -exact $ladder $master]
+      if {$start < 0 || $start + 1 >= [llength $ladder]} {
+        puts "ECO: $name ($master) has no larger buffer on the ladder, left alone"
+        continue
+      }
+      set worst 1e30
+      foreach cell [lrange $ladder [expr {$start + 1}] end] {
+        replace_cell $name $cell
+        set worst [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]
+        if {$worst <= 0.97 * $limit} break
+      }
+      lappend edits [list resize $name $cell]
+      incr resizes
+      puts [format "ECO: %s from %s to %s, worst slew on its net %.1f ps against %.1f ps" $name $master $cell $worst $limit]
     }
   }
 
@@ -222,7 +288,7 @@ if {$phase eq "plan"} {
   dict for {endpoint slack} $left {
     puts [format "ECO: %s stays at %.1f ps, short of the margin" [get_full_name $endpoint] [hold_slack $endpoint]]
   }
-  puts "ECO: $swaps swaps and [llength $delays] delay cells in $mode, [llength $edits] edits in all, [dict size $left] endpoints still under the margin"
+  puts "ECO: $resizes resized buffers, $swaps swaps and [llength $delays] delay cells in $mode, [llength $edits] edits in all, [dict size $left] endpoints still under the margin"
   report_figures "Planned, $mode"
   report_corner_figures
 
@@ -234,22 +300,37 @@ if {$phase eq "plan"} {
   set edits [read_edits $out_dir/12_eco.shift.edits]
 
   set delays {}
+  set resized {}
   foreach edit $edits {
     lassign $edit kind name cell location
     if {$kind eq "swap"} {
       [$block findInst $name] swapMaster [$db findMaster $cell]
+    } elseif {$kind eq "resize"} {
+      lappend resized $edit
     } else {
       lappend delays $edit
     }
   }
-  puts "ECO: [expr {[llength $edits] - [llength $delays]}] swaps, [llength $delays] delay cells"
+  puts "ECO: [expr {[llength $edits] - [llength $delays] - [llength $resized]}] swaps, [llength $resized] resized buffers, [llength $delays] delay cells"
 
-  # Delay cells and their routing
+  # Delay cells, resized buffers and their routing
   # The global router follows the edits from here, so that it routes only
-  # the nets that change. Only the new cells move in legalization.
-  if {[llength $delays]} {
+  # the nets that change. Only the new and resized cells move in legalization.
+  if {[llength $delays] || [llength $resized]} {
     global_route -start_incremental
     set touched [dict create]
+    set movable [dict create]
+    foreach edit $resized {
+      lassign $edit kind name cell
+      set inst [$block findInst $name]
+      $inst swapMaster [$db findMaster $cell]
+      dict set movable $name 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+    }
     foreach edit $delays {
       lassign $edit kind name cell location
       set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -260,7 +341,8 @@ if {$phase eq "plan"} {
 
     set held {}
     foreach inst [$block getInsts] {
-      if {[string match eco_hold_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[string match eco_hold_* [$inst getName]] || [dict exists $movable [$inst getName]]
+          || [$inst getPlacementStatus] ne "PLACED"} continue
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -296,20 +378,22 @@ if {$phase eq "plan"} {
 
 } elseif {$phase eq "check"} {
   read_db $out_dir/12_eco.odb
-  read_timing $mode
+  read_libraries
   if {$mode eq "func"} {
     extract_routed $out_dir/12_eco.spef
   } else {
     read_routed_spef $out_dir/12_eco.spef
   }
+  read_constraints $mode
   report_figures "After the ECO, $mode"
   report_corner_figures
   tee -file $out_dir/12_eco.$mode.timing.rpt {report_checks -path_delay min_max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}}
 
   set setup_failures [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
   set hold_failures [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-  if {$setup_failures || $hold_failures} {
-    puts "ECO CHECK FAIL ($mode): $setup_failures setup and $hold_failures hold endpoints under 0 ps"
+  set slew_failures [llength [slew_violations]]
+  if {$setup_failures || $hold_failures || $slew_failures} {
+    puts "ECO CHECK FAIL ($mode): $setup_failures setup and $hold_failures hold endpoints under 0 ps, $slew_failures pins over their slew limit"
   } else {
     puts "ECO CHECK PASS ($mode)"
   }

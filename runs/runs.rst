@@ -637,3 +637,30 @@ global route ended with setup +19.5 ps and hold +7.2 ps (86,985 cells)::
 
     Global route: setup WNS 2.1 ps TNS 0.0 ps, hold WNS -3.4 ps TNS -4.7 ps
     After repair: setup WNS 19.5 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps
+
+Detailed routing with 14 threads took 44 minutes and 32.3 GB at the peak, clean in six
+iterations, with no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 33787.
+    [INFO DRT-0199]   Number of violations = 4409.
+    [INFO DRT-0199]   Number of violations = 3363.
+    [INFO DRT-0199]   Number of violations = 110.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 571622 um.
+    Total number of vias = 974175.
+
+The ECO stage ran on the routed database as the default stage before fill. Its plan
+extracted the routed database and read hold at -2.3 ps in both modes (five endpoints,
+-5.1 ps in all), on the packer's queue registers. Slowing 21 launching flops and buffers
+by one threshold voltage (LVT to RVT) cleared them without touching a wire, so no delay
+cell and no new routing was needed::
+
+    Routed, func: setup WNS 17.7 ps TNS 0.0 ps, hold WNS -2.3 ps TNS -5.1 ps
+    ECO: 21 swaps and 0 delay cells in func, 21 edits in all, 0 endpoints still under the margin
+    After the ECO, func: setup WNS 17.7 ps TNS 0.0 ps, hold WNS 5.2 ps TNS 0.0 ps
+    ECO CHECK PASS (func)
+
+The swaps change only implant layers, so the database that goes to fill keeps route-3's
+clean wiring. No session that extracts writes a database: the plan and the check extract
+in sessions of their own, and the edit session reads the untouched routed database.
