@@ -9,12 +9,13 @@ module ``elara_mc``, ten SRAMs and four asynchronous clocks, and it runs at 800 
 stop to the north and its PHY to the south, and the register ring passes through every
 copy from west to east.
 
-The block is not signed off. Unless a figure says otherwise, it comes from run route-2
-(the routed and extracted layout) or run signoff-2 (the whole ``signoff run`` on it),
-both recorded in ``runs/runs.rst``. Those runs were built from an earlier RTL, with a
-command queue of 16 entries and before the framer change for review case C5, and from
-an earlier flow and power grid. No run of the current RTL and flow has reached layout
-yet, and its figures will replace the ones below.
+The block is not signed off as of runs route-3 and signoff-3 (see Open items). Unless a
+figure says otherwise, it comes from route-3 (the routed and extracted layout) or from
+signoff-3 (the whole ``signoff run`` on route-3's final database), both recorded in
+``runs/runs.rst``. Those runs used the current RTL, with a command queue of 12 entries
+and the fixes for review cases C5 and C7, and the current flow and power grid. Only the
+ECO stage and one entry of the sign-off configuration have changed since, as Open items
+describes.
 
 Views
 -----
@@ -53,17 +54,34 @@ shows. In the models the resets have a setup check and no hold check, and ``scan
 none, since the functional mode holds it at 0. The ``shift`` mode has no Liberty model and
 is timed from its SDC.
 
-No recorded run has built the views yet. They are built by ``make views`` on the final
-database of a full run of the current flow, and until then the chip team has no view of
-the current RTL.
+``make views`` built every view from route-3's final database and read each one back,
+and every check passed. The views are not kept in the repository. Those of the released
+database are rebuilt from it by ``make views``. The revised ECO (see Open items) changes
+route-3's final database, so the views read back below are not the ones to hand off.
+
+=================  ====================================================================
+View               Read back from route-3's views
+=================  ====================================================================
+GDS                outline 385.560 x 84.240 um as in the LEF, all 1,327 pins labelled
+                   on their layer, every cell with a layout except the ten SRAMs
+LEF abstract       1,325 signal pins on the outline, ``VDD`` and ``VSS`` on M9, M1 to
+                   M9 blocked over the outline
+netlist            1,325 ports, each a LEF pin of the same direction, 87,012 instances
+physical netlist   1,327 ports, 532,948 instances, of which 445,936 are fill and tap
+                   cells
+SPEF               every net with a load annotated (65 drivers without a load left out)
+SDC                all four files read cleanly, with 4 clocks and a delay on every port
+Liberty            1,325 ports, setup and hold on every budgeted input, setup on the
+                   resets, insertion on the four clocks (``clk_core`` 301.0 ps at SS
+                   and 194.9 ps at FF)
+=================  ====================================================================
 
 Placing the copies
 ------------------
 
 The outline was fixed at the RTL freeze: die 385.56 x 84.24 um, core 383.40 x 82.08 um,
-with a 1.08 um margin on every side. Route-2 was built before the Makefile pinned the
-core width, and its core came out 0.27 um narrower (die 385.29 x 84.24 um, 32,456.8 um2
-in signoff-2). The next build returns to the frozen outline.
+with a 1.08 um margin on every side. Route-3 was built to this outline (32,479.6 um2 of
+die in signoff-3), and the LEF view of route-3 has the same outline.
 
 Each copy is placed with its north edge toward the mesh stop and its south edge toward the
 PHY. The views describe the block at ``R0``. A mirrored copy would take its ring input on
@@ -117,7 +135,7 @@ Ports                                  Clock          ``func``                  
 ``ring_out_*``
 ``scan_in[i]``, ``scan_out[i]``        chain ``i``    500 ps (40% of the period), 4 ns for       4 ns
                                                       chain 15
-``scan_en``                            every chain    held at 0                                  4 ns
+``scan_en``                            every chain    held at 0 by case analysis                 4 ns
 ``rst_*_n``                            own clock      40% of the period, and at most one         4 ns
                                                       period from the pin
 =====================================  =============  =========================================  ==========
@@ -130,30 +148,59 @@ inside the block. In ``shift`` all four run at 100 MHz.
 
 Because the budgets count from the mean arrival at the block's registers, the register at
 the far end of each port should see its clock about when the block's registers do, and
-any difference comes off the budget. The chip must therefore match the insertion below.
-The Liberty models of the delivered views carry the insertion of every clock pin and
-replace these figures.
+any difference comes off the budget. The chip must therefore match the means given below.
+The table gives the insertion (the late arrival at each clock pin) from the project's
+clock report (``make clock-report``) on route-3's final database with extracted
+parasitics.
 
-=============  ========  ===================  ==========================================  =================================  ======================
-Clock          ``func``  Pin                  Sinks                                       Insertion at SS                    Run
-=============  ========  ===================  ==========================================  =================================  ======================
-``clk_core``   1.25 ns   north, middle        all four regions through their gates, all   346.5 to 428.9 ps, mean 382.6 ps   route-2, extracted
-                                              SRAMs, TX FIFO storage                      (at FF at most 301.9 ps)
-``clk_txphy``  1.25 ns   south, ``txframe``   TX FIFO read side, ``phy_tx`` registers     135.1 to 161.3 ps                  route-2, extracted
-``clk_rxphy``  1.25 ns   south, ``rxreturn``  ``phy_rx`` registers, RX FIFO write side    174.6 to 187.3 ps                  route-2, extracted
-``clk_ring``   10 ns     west                 ring node and its registers                 177.7 to 207.9 ps, mean 197.0 ps   route-1, global route
-=============  ========  ===================  ==========================================  =================================  ======================
+=============  ========  ===================  ========================================  ====================  ====================
+Clock          ``func``  Pin                  Sinks (clock pins)                        SS (ps)               FF (ps)
+=============  ========  ===================  ========================================  ====================  ====================
+``clk_core``   1.25 ns   north, middle        all four regions through their gates,     266.9 to 336.2,       170.7 to 213.7,
+                                              all SRAMs, TX FIFO storage (14,309)       mean 294.5,           mean 187.3,
+                                                                                        skew 69.3             skew 43.0
+``clk_txphy``  1.25 ns   south, ``txframe``   TX FIFO read side, ``phy_tx``             153.3 to 174.1,       83.6 to 101.9,
+                                              registers (284)                           mean 163.0,           mean 92.0,
+                                                                                        skew 20.8             skew 18.3
+``clk_rxphy``  1.25 ns   south, ``rxreturn``  ``phy_rx`` registers, RX FIFO write       182.4 to 196.9,       102.2 to 115.3,
+                                              side (2,344)                              mean 189.1,           mean 108.3,
+                                                                                        skew 14.4             skew 13.1
+``clk_ring``   10 ns     west                 ring node and its registers (330)         175.1 to 197.2,       94.4 to 110.5,
+                                                                                        mean 184.2,           mean 101.6,
+                                                                                        skew 22.1             skew 16.1
+=============  ========  ===================  ========================================  ====================  ====================
 
 The specification holds ``clk_core`` to 350 ps of insertion and 80 ps of skew so that the
-fabric can match it, and route-2 misses both (see Open items). The ``clk_ring`` figure is
-only from the older run route-1, timed on placement parasitics before detailed routing.
-The clock report of route-2 gives no mean for the PHY clocks. Sign-off's clock check in
-signoff-2 found every port register within its window of the mean arrival.
+fabric can match it, and the PHY clocks to the same figures. Route-3 meets all of them at
+both corners, with ``clk_core`` at 336.2 ps and 69.3 ps at SS. In earlier runs
+``rxreturn`` set the ``clk_core`` insertion above 350 ps, and the trees below the
+regional gates were rebuilt for route-3 (the design plan, section Trunk as built).
+
+The mean that the budgets count from is taken over each clock's registers, SRAMs aside,
+at the midpoint of early and late arrival, as sign-off takes it. It therefore sits below
+the late-arrival means above. The port registers of every clock stay well inside the
+sign-off window around it:
+
+=============  =========  ==========  ==============  ==========  ==============  ========
+Clock          Port       Mean at SS  Offsets at SS   Mean at FF  Offsets at FF   Window
+               registers  (ps)        (ps)            (ps)        (ps)            (ps)
+=============  =========  ==========  ==============  ==========  ==============  ========
+``clk_core``   688        270.7       -24.6 to +25.8  172.9       -14.6 to +22.6  62.5
+``clk_txphy``  259        151.3       -8.7 to +7.2    85.5        -7.6 to +8.0    62.5
+``clk_rxphy``  263        174.6       -5.2 to +3.8    100.2       -4.7 to +3.6    62.5
+``clk_ring``   184        171.3       -8.3 to +11.9   94.5        -6.4 to +8.3    500
+=============  =========  ==========  ==============  ==========  ==============  ========
+
+These are the clock report's figures. Sign-off's clocks check in signoff-3 measured the
+same means and passed every port register at SS, TT and FF in both modes. Its farthest
+``clk_core`` port register in ``func`` was ``fab_rd_tag[6]_reg``, 25.8 ps after the mean
+at SS. The Liberty models of the views carry the insertion of every clock pin, so a chip
+timed with them needs none of these figures.
 
 The crossings are built as follows. In both modes the SDC bounds each pair of clocks that
 exchanges data at the faster period (1.25 ns in ``func``, 10 ns in ``shift``) with clock
 latency ignored and no hold check, and no multicycle or false path is used within one
-clock. Sign-off's crossing check passed in signoff-2.
+clock.
 
 =========================================  ==========================  ==========================================================
 Crossing                                   Clocks                      Built as
@@ -173,6 +220,13 @@ reset inputs                               pin to own clock            asserted 
                                                                        reset synchronizer
 =========================================  ==========================  ==========================================================
 
+Sign-off's crossing check in signoff-3 found 12,900 crossings and matched every one in
+``func``. In ``shift`` it failed on 12 crossings from the four reset inputs into their
+synchronizers, because the sign-off configuration listed the reset crossings for ``func``
+only. They did not show in earlier runs, which held ``scan_en`` at 0 in ``shift`` as well.
+Now that ``scan_en`` is timed in ``shift`` (see Scan), the same synchronizer paths are
+live there, and the configuration lists them for ``shift`` too (see Open items).
+
 A flat timing of the chip must keep the block's own crossing constraints, which are in its
 SDC views.
 
@@ -180,12 +234,14 @@ Resets
 ------
 
 Each clock domain has its own active-low reset. It is asserted asynchronously and released
-inside the block through a two-stage synchronizer, so its release need not be aligned
-with the clock. The SDC still gives each reset input a budget against its own clock (see
-Pins). The flops behind it reset synchronously, so each clock must run while its reset
-is low, for at least the time that the interface specification gives (section Resets).
-Until then the outputs of that domain are undefined, and the neighbours must ignore
-``fab_rd_valid``, ``fab_wr_done_valid``, ``phy_tx_valid`` and ``ring_out_valid``.
+inside the block through a two-stage synchronizer, so its release need not be aligned with
+the clock. The SDC gives each reset input an input delay against its own clock and a bound
+of one period from the pin (see Pins), and in signoff-3 sign-off timed the four reset
+inputs by that bound alone. The flops behind a reset input reset synchronously, so each
+clock must run while its reset is low, for at least the time that the interface
+specification gives (section Resets). Until then the outputs of that domain are undefined,
+and the neighbours must ignore ``fab_rd_valid``, ``fab_wr_done_valid``, ``phy_tx_valid``
+and ``ring_out_valid``.
 
 =================  ===============  ====================================================================
 Reset              Clock            Used alone
@@ -218,26 +274,31 @@ Scan
 The block has 16 scan chains, with ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``
 on the west edge. A chain never mixes clocks.
 
-==========  ===============
-Chains      Clock
-==========  ===============
-0 to 11     ``clk_core``
-12          ``clk_txphy``
-13 and 14   ``clk_rxphy``
-15          ``clk_ring``
-==========  ===============
+The chain stage follows the clock trees and cuts each clock's flops into chains whose
+lengths differ by at most one flop. It writes their order to
+``build/flow/scan_chains.txt``. The chains of route-3 are:
 
-Route-2's final netlist holds 17,585 scan stages in all, and the scan shift simulation
-passed through every chain. The chain stage cuts each clock's flops into chains of equal
-length and writes their order to ``build/flow/scan_chains.txt``, but no recorded run lists
-the length of each chain.
+==========  ===============  ========================
+Chains      Clock            Flops in each chain
+==========  ===============  ========================
+0 to 2      ``clk_core``     1,190
+3 to 11     ``clk_core``     1,191
+12          ``clk_txphy``    282
+13 and 14   ``clk_rxphy``    1,171
+15          ``clk_ring``     326
+==========  ===============  ========================
+
+That is 17,239 scan flops, and the longest chains (3 to 11) take 1,191 shift cycles. No
+result of the scan shift simulation (``make scan-sim``) on route-3's final netlist is
+recorded. The last recorded pass is on route-2's netlist, through all 16 chains.
 
 In ``shift`` all four clocks run at 100 MHz and ``scan_en`` is 1, which also opens every
 regional clock gate through its test pin. The tester changes ``scan_en`` between the last
 shift edge and the capture edge, so the shift SDC times it from its port, with 4 ns of
 input delay against the clock of every chain, to every scan-enable pin and every regional
-gate at the 10 ns period. In ``func`` ``scan_en`` must be 0, and the functional SDC holds
-it there by case analysis.
+gate at the 10 ns period. In signoff-3 the worst setup path in ``shift`` at SS started
+at ``scan_en``, with 1.82 ns of slack. In ``func`` ``scan_en`` must be 0, and the
+functional SDC holds it there by case analysis.
 
 Power
 -----
@@ -254,20 +315,22 @@ positions change the drop, and the analysis must then be run again with them.
 =========================================  ====================================================  ==========
 Figure                                     Value                                                 Run
 =========================================  ====================================================  ==========
-static drop, ``VDD``                       3.22% (22.5 mV) at ``u_staging.u_data_0`` on the      signoff-2
+static drop, ``VDD``                       2.34% (16.4 mV) at ``u_staging.u_data_0`` on the      signoff-3
                                            west edge, against 3%
-static drop, ``VSS``                       within 3%                                             signoff-2
-power of the workload run                  84.51 mW (``+test=workload``, ``func``), about        signoff-2
-                                           1.35 W for sixteen copies
+static drop, ``VSS``                       1.31% (9.18 mV) at the clock buffer of the read tag   signoff-3
+                                           SRAM, against 3%
+power of the workload run                  83.75 mW (``+test=workload``, ``func``, TT), about    signoff-3
+                                           1.34 W for sixteen copies
 =========================================  ====================================================  ==========
 
 The drop is judged at 3% of the supply on each rail, counting 1.2 mW for each
-``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_128x64``. The ``VSS`` figure of
-signoff-2 is only given as a pass, and the last value recorded is 3.5% (24.7 mV) in the
-older run signoff-1, on the weaker grid of that run. The drop in the processor's grid down
-to the feed points adds to the block's drop, so the chip's budget for each rail must leave
-room for both. Since route-2 the M9 straps have been widened from 1.6 to 2.0 um and the
-staging SRAMs have M5 straps four times as dense, but no run has built that grid yet.
+``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_128x64``, and both rails pass.
+Route-3 is the first run with M9 straps 2.0 um wide (1.6 um before) and M5 straps four
+times as dense over the staging SRAMs, which sit 25 um from the first ``VDD`` strap. On
+the older grid, signoff-2 dropped 3.22% (22.5 mV) on ``VDD`` at the same SRAM. The drop in
+the processor's grid down to the feed points adds to the block's drop, so the chip's
+budget for each rail must leave room for both. The power leaves out glitches, because the
+activity comes from a simulation without cell delays.
 
 Estimates from the SRAM models
 ------------------------------
@@ -280,7 +343,9 @@ fixed figures in place of them, and are estimates:
 * Every setup and hold slack on a path that starts or ends at an SRAM, at both corners.
 * The SRAM power counted in the static drop. It is the specification's fixed 1.2 mW and
   1.0 mW per macro (10.8 mW for the ten), not a figure from a model.
-* The ``VDD`` drop of signoff-2, whose worst point is at a staging SRAM.
+* The ``VDD`` drop of signoff-3, whose worst point is at a staging SRAM.
+* The power of the workload run. Sign-off counts 44.5 mW of the 83.75 mW in the SRAMs,
+  from what their models state.
 
 The kit has no layout for the SRAMs either, so they are empty cells in the GDS, and DRC
 and LVS of the block do not cover their inside. The chip must merge real macros in their
@@ -307,24 +372,40 @@ the ones that the neighbours must keep.
 Open items
 ----------
 
-Each row of ``signoff/pending`` stands for a target that route-2 or signoff-2 missed.
+``signoff/pending`` lists nothing. The ``clk_core`` insertion and skew, which route-2
+missed, now pass (336.2 ps and 69.3 ps at SS, 213.7 ps and 43.0 ps at FF, extracted,
+route-3), and the ``VDD`` drop and the scan-input hold misses of signoff-2 are gone.
+Setup passed in signoff-3 with 17.7 ps of slack at SS. Sign-off of route-3 (signoff-3) still failed on
+the three items below.
 
-====================================  ============================================================  ==========
-Item                                  Figure                                                        Run
-====================================  ============================================================  ==========
-hold                                  -3.2 ps at SS (one endpoint) and -1.5 ps at FF (six           signoff-2
-                                      endpoints, -6.5 ps in all), in ``func`` and ``shift``, all
-                                      on direct scan-input hops
-static drop, ``VDD``                  3.22% (22.5 mV) at ``u_staging.u_data_0``, against 3%         signoff-2
-``clk_core`` insertion                428.9 ps at SS against 350 ps (301.9 ps at FF)                route-2, extracted
-``clk_core`` skew                     82.5 ps at SS and 80.5 ps at FF against 80 ps, set inside     route-2, extracted
-                                      ``rxreturn`` alone
-====================================  ============================================================  ==========
+=====================================  ============================================================  ==========================
+Item                                   Figure in signoff-3                                           Status
+=====================================  ============================================================  ==========================
+hold at FF, ``func`` and ``shift``     -6.8 ps from ``fab_cancel_valid`` to                          fixed in the flow at
+                                       ``u_ingress.cancel_valid_reg``, three input-port endpoints    commit ``775cb5c``, result
+                                       (-16.9 ps in all)                                             in signoff-4
+slew at SS, ``func`` and ``shift``     327.8 ps against 320 ps on the loads of one net (14 pins      fixed in the flow at
+                                       over)                                                         commit ``775cb5c``, result
+                                                                                                     in signoff-4
+reset crossings in ``shift``           12 crossings from the reset inputs into their                 fixed in the flow at
+                                       synchronizers, with no ``[[crossing]]`` entry for ``shift``   commit ``775cb5c``, result
+                                                                                                     in signoff-4
+=====================================  ============================================================  ==========================
 
-The hold misses were repaired on global-route parasitics with a margin that extraction
-used up. The ECO stage that repairs them on extracted parasitics is now part of the flow,
-but it has not completed on a recorded database (run eco-1 stopped with RSZ-0074). The
-``clk_core`` insertion and skew are set by ``rxreturn``, whose registers spread over 192
-by 58 um and took five buffer levels below the gate in route-2. The current flow builds
-three levels below each gate, but no run has measured it yet. Until the insertion meets
-350 ps, the chip team should not budget the fabric interface on the block's clock latency.
+The ECO stage of route-3 read the three hold endpoints at +5 to +8 ps, because it read the
+SDC before the parasitics, and the port budgets then counted from a register 14.7 ps later
+at FF than sign-off's reference. The revised ECO reads the parasitics first and repairs
+slew with a buffer ladder, and the sign-off configuration now lists the reset crossings in
+``shift`` (see Clocks). The ``ir`` check of signoff-3 also failed, but only because
+``signoff/pending`` still held a row for the ``VDD`` drop, which passed. That row has been
+removed. A second sign-off of route-3 with the revised ECO (run signoff-4) was running
+when these notes were written, and its result is not in them.
+
+One weakness of the RTL is known and not fixed in the RTL of these runs (the design
+review, case T1). The framer holds its acknowledgement timer while its replay request is
+set. When the block is idle and a control flit from the DIMM fails its CRC, the host
+counts the link error but sends no control flit with the replay request (none within
+2,000 cycles in a directed run). The link then recovers only by the DIMM's replay
+time-out, so an error on an idle link costs that whole time-out. The planned fix lets the
+timer run while the request is set, so that the owed control flit goes out within
+``ACK_INTERVAL`` cycles, and adds the directed case to ``+test=link``.

@@ -367,6 +367,51 @@ port check requires. The PHY clocks have no gates and get ordinary trees within 
 the register box of each region, each trunk cell with its place and arrival, and each
 gate's fanout, depth, slew and enable slack.
 
+Trunk as built
+~~~~~~~~~~~~~~
+
+The table lists the trunk of run route-3 as the clock report (``make clock-report``)
+reads it on the final database with extracted parasitics. Places are the cells' origins,
+and arrivals are the late arrival at the cell's output. Clock nets route on M5 to M7,
+the trunk nets at double spacing and normal width (at double width their joints left
+shapes that are not rectangles, run route-1), and each branch buffer drives its tap with
+no second buffer. Besides the cells below, each region has pad
+buffers (``BUFx2`` to ``BUFx12f``) at its tap and on its ungated branch, 3 to 6 of them,
+which the tree stage adds to balance the regions.
+
+=================================  ===============  =================  ===========  ===========
+Cell                               Master           Place x, y (um)    SS (ps)      FF (ps)
+=================================  ===============  =================  ===========  ===========
+``clk_core_root_buffer``           ``BUFx16f``      199.3, 82.9        39.8         20.8
+``clk_core_ingress_trunk_buffer``  ``BUFx16f``      124.6, 37.8        116.3        81.2
+``clk_core_sched_trunk_buffer``    ``BUFx16f``      128.8, 37.8        116.5        81.4
+``clk_core_txframe_trunk_buffer``  ``BUFx16f``      188.7, 38.1        100.1        67.7
+``clk_core_rxreturn_trunk_buffer`` ``BUFx16f``      212.2, 37.5        98.9         65.2
+``u_cg_ingress.u_icg``             ``ICGx8DC``      59.5, 37.8         174.1        116.7
+``u_cg_sched.u_icg``               ``ICGx8DC``      67.8, 37.8         189.0        122.6
+``u_cg_txframe.u_icg``             ``ICGx8DC``      187.6, 37.8        172.4        103.9
+``u_cg_rxreturn.u_icg``            ``ICGx8DC``      234.6, 37.8        132.6        82.2
+=================================  ===============  =================  ===========  ===========
+
+Each gate serves its own region's units only (``ingress``: ``u_ingress``, ``u_staging``;
+``sched``: ``u_sched``, ``u_tags``; ``txframe``: ``u_txframe``, ``u_txfifo``;
+``rxreturn``: ``u_rxfifo`` read side, ``u_rxparse``, ``u_return``). Against the budget
+at SS, the extracted segments were:
+
+==========  ==============  ============  =================  ==============
+Region      Pin to gate     Gate          Below the gate     Latest sink
+==========  ==============  ============  =================  ==============
+ingress     151.4 ps        22.7 ps       138.7 ps           312.8 ps
+sched       163.2 ps        25.8 ps       115.6 ps           304.6 ps
+txframe     136.7 ps        35.6 ps       163.8 ps           336.2 ps
+rxreturn    102.3 ps        30.3 ps       190.5 ps           323.2 ps
+==========  ==============  ============  =================  ==============
+
+The budget of about 110 ps to the gate holds for ``rxreturn`` only. The other regions
+spend 35 to 60 ps more there, most of it in pad buffers that bring their mean arrival to
+the latest region's, and less below their gates. The latest sink is 336.2 ps, inside the
+350 ps limit, and the skew over all of ``clk_core`` is 69.3 ps (FF 213.7 ps and 43.0 ps).
+
 A gate at a tap sees its clock earlier than the flops below it, so its enable is a flop
 placed beside the gate on the ungated branch. The enable is computed one cycle ahead from
 the region's events, which the interface specification lists (section Regional clock

@@ -664,3 +664,37 @@ cell and no new routing was needed::
 The swaps change only implant layers, so the database that goes to fill keeps route-3's
 clean wiring. No session that extracts writes a database: the plan and the check extract
 in sessions of their own, and the edit session reads the untouched routed database.
+
+signoff-3
+---------
+
+The whole ``signoff run signoff/elara_mc.toml --record`` on route-3's final database,
+netlist and GDS (the first ECO, 21 swaps), as the ``make signoff`` of route-3 ran it. It
+took 44 minutes and ended::
+
+    SIGNOFF FAIL elara_mc (not signed off): 23 passed; failed: crossings, ir, electrical;
+    open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=83607 die_area_um2=32480 core_area_um2=31469 cell_area_um2=13508
+    wire_length_um=5.681e+05 power_mw=83.753 period_ns=1.25 setup_slack_ns=0.017711
+    hold_slack_ns=-0.006781 ...
+
+Static drop now passes on both rails, VDD 2.34% (16.4 mV at ``u_staging.u_data_0``,
+22.5 mV in signoff-2) and VSS 1.31%, with the M9 straps at 2.0 um and the denser M5
+straps over the staging SRAMs; the ir check failed only because its pending row had
+nothing left under it. The clocks check passed every item, with the port registers of
+``clk_core`` at most 25.8 ps from the mean at SS (62.5 ps allowed). Setup passed at
++17.7 ps. What failed:
+
+* slack, hold at FF in both modes: ``fab_cancel_valid`` to ``u_ingress.cancel_valid_reg/D``
+  at -6.8 ps, three input-port endpoints in all. The ECO had read these at +5 to +8 ps,
+  because it read the SDC before the parasitics, and the SDC's port budgets then counted
+  from a register chosen without wires, 14.7 ps later at FF than sign-off's reference.
+* electrical, slew at SS: the 49 loads of ``net9981`` (driver ``place9981``, a
+  ``BUFx5``) at up to 327.8 ps against 320. The ECO checked no slew.
+* crossings in ``shift``: the reset inputs into their synchronizers, which no
+  ``[[crossing]]`` entry listed for that mode. They had not shown before because
+  ``scan_en`` was held by case analysis in ``shift`` too.
+
+All three are fixed at commit ``775cb5c``: the ECO reads the parasitics first and repairs
+slew with a buffer ladder, and ``signoff/elara_mc.toml`` lists the reset crossings in
+``shift``. The IR and hold rows left ``signoff/pending``.
