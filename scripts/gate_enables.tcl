@@ -33,7 +33,11 @@ foreach region {ingress sched txframe rxreturn} {
     }
     set slack [expr {[get_property $path slack]}]
     set start [get_full_name [get_property $path startpoint]]
-    set cells [expr {[llength [[$path path] pins]] / 2 - 1}]
+    set pins [lmap path_pin [[$path path] pins] {get_full_name $path_pin}]
+    set launch [lsearch -exact $pins $start]
+    set capture [lsearch -exact $pins [get_full_name $pin]]
+    if {$launch < 0 || $capture < 0} { error "no start or end pin in the path to $region's enable" }
+    set cells [expr {(abs($capture - $launch) - 1) / 2}]
     lappend row [format "%.1f" $slack] $start $cells
     if {$slack < 0} { incr failures }
   }
