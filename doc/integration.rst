@@ -9,13 +9,13 @@ module ``elara_mc``, ten SRAMs and four asynchronous clocks, and it runs at 800 
 stop to the north and its PHY to the south, and the register ring passes through every
 copy from west to east.
 
-The block is not signed off as of runs route-3 and signoff-3 (see Open items). Unless a
-figure says otherwise, it comes from route-3 (the routed and extracted layout) or from
-signoff-3 (the whole ``signoff run`` on route-3's final database), both recorded in
+The block is signed off at release 1.0: the whole ``signoff run`` on route-3's final
+database after its second ECO (run signoff-4) ended with SIGNOFF PASS, and the project's
+own checks passed on the same database. Unless a figure says otherwise, it comes from
+route-3 (the routed and extracted layout), from eco-3 (the ECO on it) or from signoff-3
+and signoff-4 (the whole ``signoff run`` before and after eco-3), all recorded in
 ``runs/runs.rst``. Those runs used the current RTL, with a command queue of 12 entries
-and the fixes for review cases C5 and C7, and the current flow and power grid. Only the
-ECO stage and one entry of the sign-off configuration have changed since, as Open items
-describes.
+and the fixes for review cases C5 and C7, and the current flow and power grid.
 
 Views
 -----
@@ -372,34 +372,32 @@ the ones that the neighbours must keep.
 Open items
 ----------
 
-``signoff/pending`` lists nothing. The ``clk_core`` insertion and skew, which route-2
-missed, now pass (336.2 ps and 69.3 ps at SS, 213.7 ps and 43.0 ps at FF, extracted,
-route-3), and the ``VDD`` drop and the scan-input hold misses of signoff-2 are gone.
-Setup passed in signoff-3 with 17.7 ps of slack at SS. Sign-off of route-3 (signoff-3) still failed on
-the three items below.
+``signoff/pending`` lists nothing, and signoff-4 passed every check. The ``clk_core``
+insertion and skew, which route-2 missed, pass (336.2 ps and 69.1 ps at SS, 213.8 ps and
+43.0 ps at FF, extracted), and the ``VDD`` drop and the scan-input hold misses of
+signoff-2 are gone. Setup passed with 17.7 ps of slack and hold with 3.4 ps. Sign-off of
+route-3 before eco-3 (signoff-3) had failed on the three items below, which eco-3 and the
+sign-off configuration fixed.
 
 =====================================  ============================================================  ==========================
-Item                                   Figure in signoff-3                                           Status
+Item                                   Figure in signoff-3                                           signoff-4
 =====================================  ============================================================  ==========================
-hold at FF, ``func`` and ``shift``     -6.8 ps from ``fab_cancel_valid`` to                          fixed in the flow at
-                                       ``u_ingress.cancel_valid_reg``, three input-port endpoints    commit ``775cb5c``, result
-                                       (-16.9 ps in all)                                             in signoff-4
-slew at SS, ``func`` and ``shift``     327.8 ps against 320 ps on the loads of one net (14 pins      fixed in the flow at
-                                       over)                                                         commit ``775cb5c``, result
-                                                                                                     in signoff-4
-reset crossings in ``shift``           12 crossings from the reset inputs into their                 fixed in the flow at
-                                       synchronizers, with no ``[[crossing]]`` entry for ``shift``   commit ``775cb5c``, result
-                                                                                                     in signoff-4
+hold at FF, ``func`` and ``shift``     -6.8 ps from ``fab_cancel_valid`` to                          pass, +3.4 ps at the worst
+                                       ``u_ingress.cancel_valid_reg``, three input-port endpoints
+                                       (-16.9 ps in all)
+slew at SS, ``func`` and ``shift``     327.8 ps against 320 ps on the loads of one net (14 pins      pass, 285.2 ps at the worst
+                                       over)
+reset crossings in ``shift``           12 crossings from the reset inputs into their                 pass
+                                       synchronizers, with no ``[[crossing]]`` entry for ``shift``
 =====================================  ============================================================  ==========================
 
-The ECO stage of route-3 read the three hold endpoints at +5 to +8 ps, because it read the
+The first ECO of route-3 read the three hold endpoints at +5 to +8 ps, because it read the
 SDC before the parasitics, and the port budgets then counted from a register 14.7 ps later
 at FF than sign-off's reference. The revised ECO reads the parasitics first and repairs
-slew with a buffer ladder, and the sign-off configuration now lists the reset crossings in
-``shift`` (see Clocks). The ``ir`` check of signoff-3 also failed, but only because
-``signoff/pending`` still held a row for the ``VDD`` drop, which passed. That row has been
-removed. A second sign-off of route-3 with the revised ECO (run signoff-4) was running
-when these notes were written, and its result is not in them.
+slew with a buffer ladder, and the sign-off configuration lists the reset crossings in
+``shift`` (see Clocks). The hold slack of +3.4 ps is thin, and a flat timing of the chip
+can read hold inside a block a few picoseconds worse than the block alone, so the block
+should be timed flat as well as from its views.
 
 One weakness of the RTL is known and not fixed in the RTL of these runs (the design
 review, case T1). The framer holds its acknowledgement timer while its replay request is

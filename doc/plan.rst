@@ -418,6 +418,42 @@ the region's events, which the interface specification lists (section Regional c
 gates), and its path is timed at SS and FF. The fabric ready outputs are low while
 ingress sleeps.
 
+The table gives each gate's enable slack on the final database of run route-3 after the
+ECO (eco-3), from ``make gate-enables``: the final netlist with the extracted parasitics,
+timed in each mode and corner in a session of its own with the sign-off SDC, as the
+``signoff`` command times it (its slack check, which covers these clock-gating checks,
+passed in signoff-4). The text is kept in ``runs/gate_enables.txt``.
+
+==========  ======  ======  ============  ===========
+Gate        Mode    Corner  Setup (ps)    Hold (ps)
+==========  ======  ======  ============  ===========
+ingress     func    SS      728.1         361.2
+sched       func    SS      824.7         276.3
+txframe     func    SS      692.0         395.8
+rxreturn    func    SS      710.6         379.1
+ingress     func    FF      958.3         185.8
+sched       func    FF      1,013.4       141.8
+txframe     func    FF      932.5         207.9
+rxreturn    func    FF      946.1         197.2
+ingress     shift   SS      9,478.1       361.2
+sched       shift   SS      9,574.7       276.3
+txframe     shift   SS      9,442.0       395.8
+rxreturn    shift   SS      9,460.6       379.1
+ingress     shift   FF      9,708.3       185.8
+sched       shift   FF      9,763.4       141.8
+txframe     shift   FF      9,682.5       207.9
+rxreturn    shift   FF      9,696.1       197.2
+==========  ======  ======  ============  ===========
+
+Every enable comes from its region's enable flop (``u_clock_control.REGION_enable_reg``)
+through one inverter to the gate's ``ENA``. The path is short because the flop sits beside
+the gate, and its value is computed a cycle ahead from the region's events. The flop and
+the inverter take about 155 ps at SS, so the setup slack stays large in a 1.25 ns cycle
+even though the flop's clock arrives about 165 ps after the gate's (the flop is on the
+padded ungated branch). That late clock is also why the hold slack is large. In
+``shift`` the gates pass the clock through their test pins, and the enable is timed at the
+10 ns shift period.
+
 The ungated ``clk_core`` flops are the four enable flops, the capture of
 ``fab_cmd_valid``, ``fab_wdat_valid`` and the cancel port, the FIFO pointer and reset
 synchronizers, the free-running cycle counter and the ``clk_core`` side of the ring

@@ -17,10 +17,19 @@ signoff-1   2026-12-21  sign-off       -65.9        -6.922    +1.7         --   
 eco-1       2026-12-21  ECO (failed)   -68.3        -7.034    -0.4         --        --     --            98,288
 route-2     2026-12-21  routing        +26.3        0         +4.5 (FF)    0         0      --            98,818
 signoff-2   2026-12-21  sign-off       +5.7         0         -3.2         --        0      14,447 um2    98,818
+place-3     2026-12-21  placement      -284         --        --           --        --     --            86,923
+cts-2       2026-12-21  tree           --           --        --           --        --     --            --
+cts-3       2026-12-21  tree           +4.1         0         --           --        --     12,911 um2    82,433
+cts-4       2026-12-21  tree           --           --        --           --        --     --            --
+route-3     2026-12-21  routing        +19.5        0         +7.2 (FF)    0         0      --            86,985
+signoff-3   2026-12-21  sign-off       +17.7        0         -6.8         --        0      13,508 um2    87,002
+eco-3       2026-12-21  ECO            +17.7        0         +1.4         --        0      --            87,025
+signoff-4   2026-12-21  sign-off       +17.7        0         +3.4         --        0      13,510 um2    87,025
 ==========  ==========  =============  ===========  ========  ===========  ========  =====  ============  =======
 
 Overflow is the global placer's final overflow up to placement, and the global router's
-after it. DRC is the detailed router's own count; the slacks of route-1 and route-2 are from global
+after it. The rows of the tree-stage runs give the placement figures of their database;
+their clock figures are in their records. DRC is the detailed router's own count; the slacks of route-1 and route-2 are from global
 routing, before the detailed route. The figures of signoff-1 are the ``signoff`` command's
 own on route-1's GDS: slacks from extracted parasitics over every mode and corner, and DRC
 the deck's markers (in the windows it ran) in the rules it judges. Records:
@@ -39,6 +48,19 @@ the deck's markers (in the windows it ran) in the rules it judges. Records:
   ties, slew and setup margins, the power grid, array names, the regional gates).
 * `signoff-2`_: the whole ``signoff run`` on route-2's GDS, recorded in
   ``runs/signoff.csv``; hold on seven scan-input hops and the VDD drop at one SRAM fail.
+* `place-3`_ and `cts-2`_: fences over the derived spans; the clock met its targets but
+  setup failed by 284 ps (records from notes, the logs were lost with a machine).
+* `cts-3`_: the current RTL and flow, unfenced, to the tree stage; the ``rxreturn`` tree
+  missed insertion, skew and the port-register window.
+* `cts-4`_: taps at the middle of each region's registers; every clock target met on
+  placement parasitics.
+* `route-3`_: the current RTL and flow from the tree stage to the GDS, with the ECO on the
+  routed database; clocks within 350 and 80 ps once extracted.
+* `signoff-3`_: the whole ``signoff run`` on route-3; FF hold at three input ports, one
+  net's slew and the reset crossings in ``shift`` fail.
+* `eco-3`_: the ECO again on route-3's routed database, with parasitics read before the
+  SDC and a slew repair.
+* `signoff-4`_: the whole ``signoff run`` on route-3 after eco-3: SIGNOFF PASS.
 
 place-1
 -------
@@ -698,3 +720,73 @@ nothing left under it. The clocks check passed every item, with the port registe
 All three are fixed at commit ``775cb5c``: the ECO reads the parasitics first and repairs
 slew with a buffer ladder, and ``signoff/elara_mc.toml`` lists the reset crossings in
 ``shift``. The IR and hold rows left ``signoff/pending``.
+
+eco-3
+-----
+
+The ECO stage of commit ``775cb5c`` on route-3's routed database, by ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8 ROUTE_THREADS=14`` in a clean clone of that commit. The
+clone's build folder was given route-3's stages up to detailed routing, whose inputs are
+the same in content at ``775cb5c``, so make reran nothing before the ECO.
+
+With the parasitics read before the SDC, the plan saw the input-port hold misses that
+sign-off had found, at -10.4 ps (sign-off read -6.8 ps). It grew the buffer of the slow
+net by three steps, slowed 44 cells by one threshold voltage, and put 23 delay cells in
+front of endpoints that the swaps could not clear (3 in ``func``, 20 more in ``shift``,
+most on scan enables)::
+
+    Routed, func: setup WNS 17.7 ps TNS 0.0 ps, hold WNS -10.4 ps TNS -33.0 ps
+    ECO: place9981 from BUFx5_ASAP7_75t_L to BUFx8_ASAP7_75t_L, worst slew on its net 296.7 ps against 320.0 ps
+    ECO: 1 resized buffers, 44 swaps and 3 delay cells in func, 48 edits in all, 6 endpoints still under the margin
+    ECO: 0 resized buffers, 0 swaps and 20 delay cells in shift, 68 edits in all, 17 endpoints still under the margin
+
+The edit session legalized the 24 new and resized cells with every other cell locked,
+destroyed the wires of the 29 nets whose pins changed, and routed them with 14 threads in
+19 minutes (33.5 GB at the peak), ending with no violation. The check sessions then
+extracted the result::
+
+    After the ECO, func: setup WNS 17.7 ps TNS 0.0 ps, hold WNS 2.9 ps TNS 0.0 ps
+    After the ECO, shift: setup WNS 1817.8 ps TNS 0.0 ps, hold WNS 1.4 ps TNS 0.0 ps
+    ECO CHECK PASS (func)
+    ECO CHECK PASS (shift)
+
+No session that extracts wrote a database, and sign-off's DRC and routing checks of the
+GDS that followed passed. The project's checks on the final database:
+
+* clock report at SS, FF and TT: ``CLOCK REPORT PASS``, ``clk_core`` 336.2 ps and
+  69.1 ps at SS, 213.8 ps and 43.0 ps at FF, worst clock-pin slew 54.5 ps at TT, gating
+  98.3% (``runs/clock_report.*.txt``);
+* gate enables in both modes at SS and FF: ``GATE ENABLES PASS``, worst setup +692.0 ps
+  and worst hold +141.8 ps (``runs/gate_enables.txt``);
+* scan shift simulation: ``SCAN SHIFT PASS: 16 chains, 17239 stages``;
+* cell report: 87,025 cells, 2,728 hold buffers, 812 clock buffers, SLVT 3.4%,
+  ``CELL REPORT PASS``;
+* floorplan and scan check: ``FLOORPLAN CHECK PASS (0 pending)``;
+* reset simulation: ``RESET SIM PASS``.
+
+.. image:: route-3.png
+   :width: 100%
+
+signoff-4
+---------
+
+The whole ``signoff run signoff/elara_mc.toml --record`` on route-3's final database after
+eco-3, as that ``make signoff`` ran it. It took 44 minutes and ended::
+
+    SIGNOFF PASS elara_mc: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults, record
+    figures: bench_tx_mbps=25600 bench_rx_mbps=25600 bench_tx_line_mbps=14073
+    bench_rx_line_mbps=13987 bench_cycles=19168 synth_cells=83607 die_area_um2=32480
+    core_area_um2=31469 cell_area_um2=13510 wire_length_um=5.6811e+05 power_mw=83.753
+    period_ns=1.25 setup_slack_ns=0.017709 hold_slack_ns=0.003424 ...
+
+Setup passed by 17.7 ps and hold by 3.4 ps over every mode and corner, the worst slew
+was 285.2 ps against 320, the static drop 2.34% on VDD and 1.31% on VSS, and mutants 27 of
+30 (26 by the design's own bench alone) and 18 of 20. Of the checks that were not
+applicable, lock was skipped because a clone outside the project has no locked limits to
+compare; ``signoff lock`` in the project itself passed (``LOCK PASS``). The notes that
+qualify the pass: the timing of paths through the SRAMs, their power and the static drop
+rest on the kit's typical-only SRAM views; the DRC deck ran on 71 of 351 windows and
+leaves 18 rules that stock blocks break unjudged; there is no LVS deck, so the GDS's wiring
+was traced to the cells' pins; and the comparison with the RTL rests on 20,000 random
+cycles for 12 of 53,586 points in the hazard matrix.
