@@ -379,19 +379,19 @@ no second buffer. Besides the cells below, each region has pad
 buffers (``BUFx2`` to ``BUFx12f``) at its tap and on its ungated branch, 3 to 6 of them,
 which the tree stage adds to balance the regions.
 
-=================================  ===============  =================  ===========  ===========
-Cell                               Master           Place x, y (um)    SS (ps)      FF (ps)
-=================================  ===============  =================  ===========  ===========
-``clk_core_root_buffer``           ``BUFx16f``      199.3, 82.9        39.8         20.8
-``clk_core_ingress_trunk_buffer``  ``BUFx16f``      124.6, 37.8        116.3        81.2
-``clk_core_sched_trunk_buffer``    ``BUFx16f``      128.8, 37.8        116.5        81.4
-``clk_core_txframe_trunk_buffer``  ``BUFx16f``      188.7, 38.1        100.1        67.7
-``clk_core_rxreturn_trunk_buffer`` ``BUFx16f``      212.2, 37.5        98.9         65.2
-``u_cg_ingress.u_icg``             ``ICGx8DC``      59.5, 37.8         174.1        116.7
-``u_cg_sched.u_icg``               ``ICGx8DC``      67.8, 37.8         189.0        122.6
-``u_cg_txframe.u_icg``             ``ICGx8DC``      187.6, 37.8        172.4        103.9
-``u_cg_rxreturn.u_icg``            ``ICGx8DC``      234.6, 37.8        132.6        82.2
-=================================  ===============  =================  ===========  ===========
+====================================  ===============  =================  ===========  ===========
+Cell                                  Master           Place x, y (um)    SS (ps)      FF (ps)
+====================================  ===============  =================  ===========  ===========
+``clk_core_root_buffer``              ``BUFx16f``      199.3, 82.9        39.8         20.8
+``clk_core_ingress_trunk_buffer``     ``BUFx16f``      124.6, 37.8        116.3        81.2
+``clk_core_sched_trunk_buffer``       ``BUFx16f``      128.8, 37.8        116.5        81.4
+``clk_core_txframe_trunk_buffer``     ``BUFx16f``      188.7, 38.1        100.1        67.7
+``clk_core_rxreturn_trunk_buffer``    ``BUFx16f``      212.2, 37.5        98.9         65.2
+``u_cg_ingress.u_icg``                ``ICGx8DC``      59.5, 37.8         174.1        116.7
+``u_cg_sched.u_icg``                  ``ICGx8DC``      67.8, 37.8         189.0        122.6
+``u_cg_txframe.u_icg``                ``ICGx8DC``      187.6, 37.8        172.4        103.9
+``u_cg_rxreturn.u_icg``               ``ICGx8DC``      234.6, 37.8        132.6        82.2
+====================================  ===============  =================  ===========  ===========
 
 Each gate serves its own region's units only (``ingress``: ``u_ingress``, ``u_staging``;
 ``sched``: ``u_sched``, ``u_tags``; ``txframe``: ``u_txframe``, ``u_txfifo``;
@@ -496,14 +496,14 @@ taps and gates are placed from them. With ``QUEUE_DEPTH`` 12 they came out as be
 (run route-3). The tap is where the tree stage put it, at the middle of the region's gated
 registers.
 
-==========  ===============  ============  ===========================================================
-Region      x (um)           Tap x (um)    Macros
-==========  ===============  ============  ===========================================================
-ingress     1.08 to 74.30    58.8          five staging SRAMs along the south edge, all ``MY``
-sched       74.30 to 110.38  67.1          read tag SRAM along the south edge near the east end, ``MY``
-txframe     110.38 to 247.16 186.9         four replay SRAMs along the north edge, two facing pairs
-rxreturn    247.16 to 384.48 233.9         none
-==========  ===============  ============  ===========================================================
+==========  ================  ============  ===========================================================
+Region      x (um)            Tap x (um)    Macros
+==========  ================  ============  ===========================================================
+ingress     1.08 to 74.30     58.8          five staging SRAMs along the south edge, all ``MY``
+sched       74.30 to 110.38   67.1          read tag SRAM along the south edge near the east end, ``MY``
+txframe     110.38 to 247.16  186.9         four replay SRAMs along the north edge, two facing pairs
+rxreturn    247.16 to 384.48  233.9         none
+==========  ================  ============  ===========================================================
 
 The spans hold each region's pins and macros, but not all of its registers. The placer is
 timing driven and pulls registers toward the logic they talk to, so ``rxreturn``'s
