@@ -762,7 +762,18 @@ GDS that followed passed. The project's checks on the final database:
 * cell report: 87,025 cells, 2,728 hold buffers, 812 clock buffers, SLVT 3.4%,
   ``CELL REPORT PASS``;
 * floorplan and scan check: ``FLOORPLAN CHECK PASS (0 pending)``;
-* reset simulation: ``RESET SIM PASS``.
+* reset simulation: ``RESET SIM PASS``;
+* hand-off views (``make views``): every view built and read back, ``GDS CHECK PASS``,
+  ``VIEWS CHECK PASS`` for both netlists and for the timing views.
+
+The ECO check's new slew count was run once on route-3's database from the first ECO,
+which sign-off had failed, and failed it as it should::
+
+    After the ECO, func: setup WNS 17.7 ps TNS 0.0 ps, hold WNS -8.9 ps TNS -23.8 ps
+    ECO CHECK FAIL (func): 0 setup and 3 hold endpoints under 0 ps, 14 pins over their slew limit
+
+The check prints its verdict, but a failed check does not stop the stage, so the sign-off
+that follows is what stops a bad database.
 
 .. image:: route-3.png
    :width: 100%
