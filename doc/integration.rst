@@ -54,10 +54,12 @@ shows. In the models the resets have a setup check and no hold check, and ``scan
 none, since the functional mode holds it at 0. The ``shift`` mode has no Liberty model and
 is timed from its SDC.
 
-``make views`` built every view from route-3's final database and read each one back,
-and every check passed. The views are not kept in the repository. Those of the released
-database are rebuilt from it by ``make views``. The revised ECO (see Open items) changes
-route-3's final database, so the views read back below are not the ones to hand off.
+``make views`` built every view from route-3's final database before its second ECO and
+again from the released database after it (run eco-3), and read each one back, and every
+check passed both times. The views are not kept in the repository, and ``make views``
+rebuilds them from the released database. The table gives the read-back of the first
+build; the second gave the same verdicts, with a ``clk_core`` insertion of 301.0 ps at
+SS and 195.1 ps at FF in the Liberty models.
 
 =================  ====================================================================
 View               Read back from route-3's views

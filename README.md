@@ -53,7 +53,7 @@ clock report figures are the project's own (`make clock-report`), on the final d
 with extracted parasitics read back into the timer; its text for SS, FF and TT is kept in
 `runs/clock_report.*.txt`.
 
-What is closed: every check of the `signoff` command (signoff-4), every target of the project's own scripts, the specification, the review tables of the plan and of the link change, both protocol models, the RTL and its testbench, the hand-off views (`make views` built and read back every view on route-3's final database before eco-3; the release database's views are rebuilt by the same command), the trunk plan and gate enable table in `doc/plan.rst`, and the integration notes. `signoff/pending` is empty.
+What is closed: every check of the `signoff` command (signoff-4), every target of the project's own scripts, the specification, the review tables of the plan and of the link change, both protocol models, the RTL and its testbench, the hand-off views (`make views` built and read back every view on the release database, run eco-3), the trunk plan and gate enable table in `doc/plan.rst`, and the integration notes. `signoff/pending` is empty.
 
 What is open, none of it a failing check:
 
