@@ -751,7 +751,10 @@ extracted the result::
     ECO CHECK PASS (shift)
 
 No session that extracts wrote a database, and sign-off's DRC and routing checks of the
-GDS that followed passed. The project's checks on the final database:
+GDS that followed passed. That ``make signoff`` took 1 hour 57 minutes from the ECO to its
+last check (17:03 to 19:00), 44 minutes of it in the ``signoff`` command, and ended with
+exit status 0: the sign-off and every project check it runs passed. The project's checks
+on the final database, as it and the make targets run beside it reported them:
 
 * clock report at SS, FF and TT: ``CLOCK REPORT PASS``, ``clk_core`` 336.2 ps and
   69.1 ps at SS, 213.8 ps and 43.0 ps at FF, worst clock-pin slew 54.5 ps at TT, gating
