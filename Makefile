@@ -5,7 +5,9 @@ SHELL := /bin/bash
 
 DESIGN     := elara_mc
 FLOW_BUILD ?= build/flow
-THREADS    ?= 4
+# Thread counts are pinned, because the stages repeat exactly only at a fixed
+# count. These gave the recorded runs.
+THREADS    ?= 8
 YOSYS      ?= yosys
 OPENROAD   ?= openroad
 SIGNOFF    ?= signoff
@@ -105,8 +107,9 @@ $(FLOW_BUILD)/6_place.odb: $(STAMPS)/place $(FLOW_BUILD)/5_scan.odb
 
 # Flow from placement to GDS
 # Each stage starts from the checkpoint before it. Detailed routing may use
-# more threads (ROUTE_THREADS) when the machine is otherwise quiet.
-ROUTE_THREADS ?= $(THREADS)
+# more threads (ROUTE_THREADS) when the machine is otherwise quiet. At 14
+# threads it peaked at 33 GB.
+ROUTE_THREADS ?= 14
 .PHONY: chains cts timing groute route eco final gds
 # Scan chains follow the clock trees, so that a chain steps from flop to flop
 # on one leaf wherever it can.
@@ -174,33 +177,36 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 
 # Scan shift simulation and clock report on the routed design
 .PHONY: scan-sim clock-report
-scan-sim: $(FLOW_BUILD)/final.odb
-	python3 scripts/scan_shift_sim.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
+SCAN_DB ?= $(FLOW_BUILD)/final.odb
+scan-sim: $(SCAN_DB)
+	python3 scripts/scan_shift_sim.py $(dir $(SCAN_DB))final.v $(FLOW_BUILD)/scan_chains.txt
 
 # Each corner's report is written to clock_report.CORNER.txt, for a release to
 # keep. The clock-pin slew is judged in the TT report, where sign-off sets its
 # limit.
 CLOCK_CORNERS ?= SS FF TT
 CLOCK_DB ?= $(FLOW_BUILD)/final.odb
+CLOCK_OUT ?= $(FLOW_BUILD)
 clock-report: $(CLOCK_DB)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  rm -f $(FLOW_BUILD)/clock_report.$$corner.txt; \
-	  DB=$(CLOCK_DB) CORNER=$$corner REPORT=$(FLOW_BUILD)/clock_report.$$corner.txt \
-	    $(OPENROAD_RUN) -log $(FLOW_BUILD)/clock_report.$$corner.log scripts/clock_report.tcl > /dev/null || status=1; \
-	  cat $(FLOW_BUILD)/clock_report.$$corner.txt || status=1; \
+	  rm -f $(CLOCK_OUT)/clock_report.$$corner.txt; \
+	  DB=$(CLOCK_DB) CORNER=$$corner REPORT=$(CLOCK_OUT)/clock_report.$$corner.txt \
+	    $(OPENROAD_RUN) -log $(CLOCK_OUT)/clock_report.$$corner.log scripts/clock_report.tcl > /dev/null || status=1; \
+	  cat $(CLOCK_OUT)/clock_report.$$corner.txt || status=1; \
 	done; exit $$status
 
 # Setup and hold at each regional gate's enable, in both modes at SS and FF,
 # on the final netlist with the parasitics that GATE_SPEF names (by default
 # the extraction of the clock report; the kit has one set of RC rules for
 # every corner). One mode and corner a session.
-GATE_SPEF ?= $(FLOW_BUILD)/clock_report.SS.spef
+GATE_OUT ?= $(FLOW_BUILD)
+GATE_SPEF ?= $(GATE_OUT)/clock_report.SS.spef
 .PHONY: gate-enables
 gate-enables:
 	@status=0; for mode in func shift; do for corner in SS FF; do \
-	  NETLIST=$(FLOW_BUILD)/final.v SPEF=$(GATE_SPEF) MODE=$$mode CORNER=$$corner \
-	    $(STA_RUN) scripts/gate_enables.tcl > $(FLOW_BUILD)/gate_enables.$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -E "^GATE" $(FLOW_BUILD)/gate_enables.$$mode.$$corner.log || { tail -5 $(FLOW_BUILD)/gate_enables.$$mode.$$corner.log; status=1; }; \
+	  NETLIST=$(GATE_OUT)/final.v SPEF=$(GATE_SPEF) MODE=$$mode CORNER=$$corner \
+	    $(STA_RUN) scripts/gate_enables.tcl > $(GATE_OUT)/gate_enables.$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E "^GATE" $(GATE_OUT)/gate_enables.$$mode.$$corner.log || { tail -5 $(GATE_OUT)/gate_enables.$$mode.$$corner.log; status=1; }; \
 	done; done; exit $$status
 
 # Hand-off views
@@ -277,8 +283,8 @@ flow-check: $(FLOW_BUILD)/6_place.odb
 FLOORPLAN_DB ?= $(FLOW_BUILD)/6_place.odb
 floorplan-check: $(FLOORPLAN_DB) $(FLOW_BUILD)/2_floorplan.odb
 	DB=$< START_DB=$(FLOW_BUILD)/2_floorplan.odb PENDING="$(FLOORPLAN_PENDING)" \
-	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/floorplan_check.log scripts/floorplan_check.tcl > /dev/null; \
-	  status=$$?; grep -E "^(PASS|FAIL|PENDING|FLOORPLAN CHECK)" $(FLOW_BUILD)/floorplan_check.log; exit $$status
+	  $(OPENROAD_RUN) -log $(dir $<)floorplan_check.log scripts/floorplan_check.tcl > /dev/null; \
+	  status=$$?; grep -E "^(PASS|FAIL|PENDING|FLOORPLAN CHECK)" $(dir $<)floorplan_check.log; exit $$status
 
 early: $(FLOW_BUILD)/6_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_BUILD)/signoff_early
@@ -301,15 +307,18 @@ include model/model.mk
 
 # Four-state reset simulation
 .PHONY: reset-sim
+RESET_SIM_RTL ?= rtl
+RESET_SIM_OUT ?= build/reset_sim
 reset-sim:
-	bash scripts/reset_sim.sh
+	RTL_DIR=$(RESET_SIM_RTL) OUT=$(RESET_SIM_OUT) bash scripts/reset_sim.sh
 
 # Layout picture of a database for the README and run records: make picture DB=... PNG=...
+# HIGHLIGHT picks out cells by name patterns, WINDOW="x0 y0 x1 y1" (um) crops.
 .PHONY: picture
 picture:
 	@test -n "$(DB)" -a -n "$(PNG)" || { echo "picture: give DB=... and PNG=..."; exit 1; }
-	DB=$(DB) SHAPES=$(basename $(PNG)).shapes $(OPENROAD_RUN) scripts/layout_picture.tcl
-	SHAPES=$(basename $(PNG)).shapes PNG=$(PNG) klayout -zz -r scripts/layout_picture.py
+	DB=$(DB) SHAPES=$(basename $(PNG)).shapes HIGHLIGHT="$(HIGHLIGHT)" $(OPENROAD_RUN) scripts/layout_picture.tcl
+	SHAPES=$(basename $(PNG)).shapes PNG=$(PNG) WINDOW="$(WINDOW)" klayout -zz -r scripts/layout_picture.py
 	rm -f $(basename $(PNG)).shapes
 
 # Cells, flops and area by unit, from a hierarchical synthesis of the same RTL
@@ -323,17 +332,41 @@ unit-sizes:
 cell-report:
 	DB=$(DB) $(OPENROAD_RUN) scripts/cell_report.tcl
 
-# Whole sign-off from a clean checkout: the flow to GDS, the signoff command,
-# and the project's own checks that the command does not make. Every step
-# runs; the target fails if any of them failed. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
-.PHONY: signoff
-signoff: gds
+# Whole sign-off from a clean checkout: release 1.0 and the ECO ack_timer,
+# each to GDS, the signoff command with the release bars on each
+# configuration, and the project's own checks on each final database. Every
+# step runs, and a target fails if any of its steps failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The two halves share only
+# the 1.0 database, so make -j2 runs them side by side.
+.PHONY: signoff signoff-1.0 signoff-ack_timer project-checks
+signoff: signoff-1.0 signoff-ack_timer
+
+signoff-1.0: gds
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb || failed="$$failed clock-report"; \
-	$(MAKE) scan-sim || failed="$$failed scan-sim"; \
-	$(MAKE) reset-sim || failed="$$failed reset-sim"; \
-	$(MAKE) cell-report DB=$(FLOW_BUILD)/final.odb || failed="$$failed cell-report"; \
-	$(MAKE) floorplan-check FLOORPLAN_DB=$(FLOW_BUILD)/final.odb FLOORPLAN_PENDING= || failed="$$failed floorplan-check"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) project-checks CHECK_DIR=$(FLOW_BUILD) CHECK_RTL=rtl CHECK_RESET_OUT=build/reset_sim || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff-1.0: failed:$$failed"; exit 1; fi
+
+signoff-ack_timer: $(ACK_TIMER_BUILD)/final.gds eco-source
+	@failed=""; \
+	$(SIGNOFF) run signoff/$(DESIGN)_ack_timer.toml --release --out build/signoff/$(DESIGN)_ack_timer $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) project-checks CHECK_DIR=$(ACK_TIMER_BUILD) CHECK_RTL=$(ACK_TIMER_SRC)/rtl CHECK_RESET_OUT=$(ACK_TIMER_BUILD)/reset_sim \
+	  || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff-ack_timer: failed:$$failed"; exit 1; fi
+
+# The project's own checks of one final database (CHECK_DIR holds final.odb
+# and final.v), with the four-state reset simulation of its RTL
+project-checks:
+	@failed=""; \
+	$(MAKE) clock-report CLOCK_DB=$(CHECK_DIR)/final.odb CLOCK_OUT=$(CHECK_DIR) || failed="$$failed clock-report"; \
+	$(MAKE) gate-enables GATE_OUT=$(CHECK_DIR) || failed="$$failed gate-enables"; \
+	$(MAKE) scan-sim SCAN_DB=$(CHECK_DIR)/final.odb || failed="$$failed scan-sim"; \
+	$(MAKE) reset-sim RESET_SIM_RTL=$(CHECK_RTL) RESET_SIM_OUT=$(CHECK_RESET_OUT) || failed="$$failed reset-sim"; \
+	$(MAKE) cell-report DB=$(CHECK_DIR)/final.odb || failed="$$failed cell-report"; \
+	$(MAKE) floorplan-check FLOORPLAN_DB=$(CHECK_DIR)/final.odb FLOORPLAN_PENDING= || failed="$$failed floorplan-check"; \
+	if [ -n "$$failed" ]; then echo "project checks of $(CHECK_DIR): failed:$$failed"; exit 1; fi
+
+# ECO ack_timer on the release 1.0 database: the patched sources, the ECO
+# stages and their checks
+include eco/ack_timer/source.mk
+-include eco/ack_timer/flow.mk

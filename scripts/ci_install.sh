@@ -2,7 +2,7 @@
 # Tools for CI: Debian packages by apt, the EDA tools of the machine image by check.
 set -eu
 
-packages="make python3 time"
+packages="make patch python3 time"
 missing=""
 for package in $packages; do
   dpkg -s "$package" > /dev/null 2>&1 || missing="$missing $package"

@@ -9,6 +9,16 @@ proc setting {name default} {
   return $default
 }
 set corner [setting CORNER SS]
+
+# The report names the database by its path in the repository and its hash,
+# never by where the build folder happens to lie on a machine.
+set database_name $::env(DB)
+if {[file pathtype $database_name] ne "relative"} {
+  set root [file normalize $flow_root]/
+  if {[string first $root [file normalize $database_name]] == 0} {
+    set database_name [string range [file normalize $database_name] [string length $root] end]
+  }
+}
 set database [file normalize $::env(DB)]
 while {[file type $database] eq "link"} {
   set database [file normalize [file join [file dirname $database] [file readlink $database]]]
@@ -44,7 +54,7 @@ proc pass {item detail} {
 }
 
 set digest [string range [lindex [exec sha256sum $database] 0] 0 15]
-say "# elara_mc clock report at $corner, written by scripts/clock_report.tcl from $database (sha256 $digest)"
+say "# elara_mc clock report at $corner, written by scripts/clock_report.tcl from $database_name (sha256 $digest)"
 
 read_db $database
 read_kit_libs $corner

@@ -8,6 +8,7 @@ shapes_path = os.environ["SHAPES"]
 png_path = os.environ["PNG"]
 width = int(os.environ.get("WIDTH", "1600"))
 height = int(os.environ.get("HEIGHT", "400"))
+window = os.environ.get("WINDOW", "")
 
 background = "#14171c"
 text_color = 0xE6E6E6
@@ -40,6 +41,7 @@ cells = {}
 gates = []
 buffers = []
 pins = []
+highlights = []
 wires = []
 lines = []
 complete = False
@@ -69,6 +71,8 @@ with open(shapes_path) as shapes:
                 buffers.append(pya.DBox(*map(float, fields[1:5])))
             elif kind == "pin":
                 pins.append(pya.DBox(*map(float, fields[1:5])))
+            elif kind == "highlight":
+                highlights.append(pya.DBox(*map(float, fields[1:5])))
             elif kind == "wire":
                 wires.append(pya.DBox(*map(float, fields[2:6])))
             elif kind == "line":
@@ -120,6 +124,7 @@ trunk_layer = layer(trunk_color)
 buffer_layer = layer(trunk_color, 0x14171C)
 pin_layer = layer(trunk_color)
 gate_layer = layer(gate_color, 0x14171C)
+highlight_layer = layer(0xFFFFFF, 0xFF2020, line_width=2)
 band_text_layer = layer(0x14171C)
 text_layer = layer(text_color)
 
@@ -184,6 +189,9 @@ for region, box in gates:
         pya.DPoint(center.x + radius, center.y), pya.DPoint(center.x, center.y - radius),
     ]))
 
+for box in highlights:
+    highlight_layer.insert(widened(box, 0.8))
+
 # Legend
 legend_y = die.bottom - 6.5
 size = 2.2
@@ -220,6 +228,11 @@ write(text_layer, label, bar_right - bar - 1.5 - len(label) * 1.7, legend_y, siz
 # View
 # The window keeps the picture's aspect ratio around the die, legend and bands.
 content = pya.DBox(die.left - 2.0, legend_y - 2.0, die.right + 2.0, band_top + 1.0)
+if window:
+    try:
+        content = pya.DBox(*map(float, window.split()))
+    except (ValueError, TypeError) as error:
+        fail(f"WINDOW '{window}' is not four numbers in um ({error})")
 aspect = width / height
 if content.width() / content.height() < aspect:
     grow = (content.height() * aspect - content.width()) / 2
@@ -246,4 +259,5 @@ for index, fill, frame, hollow, line_width in styles:
 view.max_hier()
 view.save_image_with_options(png_path, width, height, 0, 2, 0, content, False)
 print(f"{png_path}: {sum(len(boxes) for boxes in cells.values())} cells, {len(macros)} SRAMs, "
-      f"{len(regions)} region spans, {len(gates)} gates, {len(wires)} trunk wires, {len(lines)} trunk lines")
+      f"{len(regions)} region spans, {len(gates)} gates, {len(wires)} trunk wires, {len(lines)} trunk lines, "
+      f"{len(highlights)} cells picked out")

@@ -110,6 +110,23 @@ foreach inst [$block getInsts] {
   dict incr counts $region
 }
 
+# Cells to pick out, such as an ECO's, by instance name patterns
+set highlighted 0
+if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(HIGHLIGHT) {
+      if {[string match $pattern [$inst getName]]} {
+        puts $out "highlight [box_um [$inst getBBox]]"
+        incr highlighted
+        break
+      }
+    }
+  }
+  if {!$highlighted} {
+    error "No cell of $::env(DB) matches HIGHLIGHT '$::env(HIGHLIGHT)'"
+  }
+}
+
 # Trunk cells and pin
 dict for {region gate} $gates {
   puts $out "gate $region [box_um [$gate getBBox]]"
@@ -162,4 +179,4 @@ dict for {name net} $trunk_nets {
 puts $out "end"
 close $out
 puts "Picture geometry: cells by region {$counts}, [dict size $trunk_cells] trunk cells with the gates,\
-  [dict size $trunk_nets] trunk nets, $wire_count wire shapes, $line_count lines"
+  [dict size $trunk_nets] trunk nets, $wire_count wire shapes, $line_count lines, $highlighted picked out"

@@ -1,10 +1,12 @@
 #!/bin/sh
-# Four-state reset simulation of elara_mc in Icarus. Extra arguments go to vvp
+# Four-state reset simulation of elara_mc in Icarus (RTL from RTL_DIR, default
+# rtl). Extra arguments go to vvp
 # (+skip_reset=core, txphy, rxphy or ring leaves that reset unasserted).
 set -eu
 
 cd "$(dirname "$0")/.."
-out=build/reset_sim
+out=${OUT:-build/reset_sim}
+rtl_dir=${RTL_DIR:-rtl}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
@@ -26,7 +28,7 @@ cat > "$out/black_boxes.v" <<'END'
   input [63:0] wmask_in); endmodule
 END
 
-rtl_files="rtl/elara_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/elara_pkg.sv$' | tr '\n' ' ')"
+rtl_files="$rtl_dir/elara_pkg.sv $(ls "$rtl_dir"/*.sv | grep -v "^$rtl_dir/elara_pkg.sv\$" | tr '\n' ' ')"
 yosys -q -l "$out/yosys.log" -p "
   read_verilog $out/black_boxes.v
   read_slang --top elara_mc $rtl_files
