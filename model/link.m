@@ -14,6 +14,7 @@ const
   READTAGS: 1;
   FILLERS: 0;        -- 1 lets the DIMM send empty normal control flits
   OLD_RESEND: 0;     -- 1 re-sends control flits with the acknowledgement of their first sending
+  OLD_ACK_TIMER: 0;  -- 1 holds the host's acknowledgement timer while its replay request is set
 
 type
   side_t: enum {HOST, DIMM};
@@ -85,6 +86,8 @@ type
     replayend: seq_t;
     holdoff: boolean;
     ackdue: boolean;
+    ackexpired: boolean;
+    owedticks: 0..2;
   end;
 
   outstanding_t: record
@@ -179,6 +182,34 @@ begin
   return exists i: 0..CHAN-1 do i < chan[s].count & chan[s].flit[i].kind != DATA & chan[s].flit[i].replay endexists;
 end;
 
+-- Control flit owed
+function owes(s: side_t): boolean;
+begin
+  return linkup(s) & (tx[s].ackdue | rx[s].replay & !requestinflight(s));
+end;
+
+-- Work outstanding
+function busy(s: side_t): boolean;
+begin
+  if s = HOST then
+    return tx[s].count > 0 | host.write.valid | exists t: tag_t do host.read[t].valid endexists;
+  else
+    return tx[s].count > 0;
+  endif;
+end;
+
+-- Acknowledgement timer state. The old rule held the host's timer while its replay request
+-- was set, and the timer then never expired on an idle link.
+function timerarmed(s: side_t): boolean;
+begin
+  return linkup(s) & (tx[s].ackdue | rx[s].replay);
+end;
+
+function timerruns(s: side_t): boolean;
+begin
+  return timerarmed(s) & !(OLD_ACK_TIMER = 1 & s = HOST & rx[s].replay);
+end;
+
 procedure push(s: side_t; f: flit_t);
 begin
   assert chan[s].count < CHAN "channel overflow";
@@ -224,6 +255,8 @@ begin
   tx[s].replaying := false;
   tx[s].holdoff := false;
   tx[s].ackdue := false;
+  tx[s].ackexpired := false;
+  tx[s].owedticks := 0;
 end;
 
 procedure resetreceiver(s: side_t);
@@ -286,6 +319,14 @@ begin
   f.readcredits := 0;
   f.writecredits := 0;
   f.bad := false;
+end;
+
+-- Fresh control flit sent
+procedure controlsent(s: side_t);
+begin
+  tx[s].ackdue := false;
+  tx[s].ackexpired := false;
+  tx[s].owedticks := 0;
 end;
 
 
@@ -625,7 +666,7 @@ begin
   sendsequenced(s, f);
   tx[s].runleft := f.run;
   tx[s].close := false;
-  tx[s].ackdue := false;
+  controlsent(s);
 end;
 
 function hasslot(s: side_t): boolean;
@@ -689,7 +730,7 @@ ruleset s: side_t do
     controlflit(s, ACKONLY, f);
     undefine f.seq;
     push(s, f);
-    tx[s].ackdue := false;
+    controlsent(s);
   end;
 
   -- A replay request, or a time-out while flits stay unacknowledged. REPLAY_TIMEOUT is longer
@@ -704,7 +745,7 @@ ruleset s: side_t do
     controlflit(s, REPLAY, f);
     f.seq := add(tx[s].acked, 1);
     push(s, f);
-    tx[s].ackdue := false;
+    controlsent(s);
     tx[s].replaypending := false;
     tx[s].replayptr := f.seq;
     tx[s].replayend := tx[s].next;
@@ -776,6 +817,32 @@ ruleset s: side_t do
   end;
 
 endruleset;
+
+
+-- Acknowledgement timer
+
+-- One tick stands for ACK_INTERVAL cycles and every other step takes no time. A timer that
+-- has run for a tick has expired, and the owed control flit then leaves before the next
+-- tick, as does one owed by a busy side, which fills the bus with acknowledge-only flits.
+-- Time passes only while a control flit is owed, as nothing else depends on it.
+rule "ACK_INTERVAL passes"
+  (exists s: side_t do owes(s) endexists)
+  & (forall s: side_t do !owes(s) | !tx[s].ackexpired & !busy(s) endforall)
+==>
+begin
+  for s: side_t do
+    if linkup(s) then
+      if timerruns(s) then
+        tx[s].ackexpired := true;
+      endif;
+      if !owes(s) then
+        tx[s].owedticks := 0;
+      elsif tx[s].owedticks < 2 then
+        tx[s].owedticks := tx[s].owedticks + 1;
+      endif;
+    endif;
+  endfor;
+end;
 
 
 -- Initialization
@@ -875,6 +942,9 @@ liveness "every command answered and every flit acknowledged"
       tx[s].count = 0 & !tx[s].replaying & !tx[s].replaypending & rx[s].mode != DISCARD
     endforall;
 
+invariant "an owed control flit leaves within ACK_INTERVAL"
+  forall s: side_t do !linkup(s) | tx[s].owedticks < 2 endforall;
+
 -- Cases that must be reached
 -- The reset cases are covered only when resets are allowed, the double errors when two are.
 cover "initialization flit reaches the DIMM inside a run"
@@ -909,6 +979,9 @@ cover "host re-sends a control flit whose first acknowledgement now lies past wh
   & distance(tx[DIMM].acked, tx[HOST].buffer[tx[HOST].replayptr].ack) <= tx[DIMM].count
   & distance(tx[DIMM].acked, tx[HOST].buffer[tx[HOST].replayptr].ack)
     > distance(tx[DIMM].acked, add(rx[HOST].expected, SEQ - 1));
+
+cover "idle host owes a replay request after a tick"
+  host.up & rx[HOST].replay & !busy(HOST) & owes(HOST) & tx[HOST].owedticks > 0;
 
 cover "stale DIMM flit reaches the host after its reset"
   RESETS = 0 | !host.up & host.epoch > 0 & chan[DIMM].count > 0 & chan[DIMM].flit[0].kind = NORMAL;
