@@ -210,12 +210,14 @@ gate-enables:
 	done; done; exit $$status
 
 # Hand-off views
-# Built from the final database into VIEWS_DIR, and each read back by the
+# Built from the final database in VIEWS_BUILD (the ECO's with
+# VIEWS_BUILD=build/eco/ack_timer) into VIEWS_DIR, and each read back by the
 # tool that consumes it: a view that can't be read fails the target. The
 # Liberty models are written one corner a session, because a session with
 # several corners gives the fast model the slow clock-to-output. The timing
 # sessions are independent, so make -j2 runs them two at a time.
 VIEWS_DIR ?= build/views
+VIEWS_BUILD ?= $(FLOW_BUILD)
 VIEW_LOGS := $(VIEWS_DIR)/logs
 VIEW_BASE := $(VIEWS_DIR)/$(DESIGN)
 STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit
@@ -226,11 +228,11 @@ VIEW_FILES := $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).phys
 views: $(VIEW_FILES)
 	$(MAKE) views-check
 
-$(VIEW_BASE).gds: $(FLOW_BUILD)/final.gds
+$(VIEW_BASE).gds: $(VIEWS_BUILD)/final.gds
 	@mkdir -p $(VIEW_LOGS)
 	cp $< $@
 
-$(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).physical.v $(VIEW_BASE).spef &: $(FLOW_BUILD)/final.odb scripts/views.tcl
+$(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).physical.v $(VIEW_BASE).spef &: $(VIEWS_BUILD)/final.odb scripts/views.tcl
 	@mkdir -p $(VIEW_LOGS)
 	DB=$< VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD_RUN) -log $(VIEW_LOGS)/views.log scripts/views.tcl > /dev/null
 
@@ -252,11 +254,11 @@ VIEW_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 .PHONY: views-check
 views-check:
 	@mkdir -p $(VIEW_LOGS); status=0; \
-	klayout -b -r scripts/gds_check.py -rd gds=$(VIEW_GDS) -rd lef=$(VIEW_LEF) -rd def_file=$(FLOW_BUILD)/final.def \
-	  -rd tech=$(FLOW_BUILD)/klayout.lyt > $(VIEW_LOGS)/gds_check.log 2>&1 || status=1; \
+	klayout -b -r scripts/gds_check.py -rd gds=$(VIEW_GDS) -rd lef=$(VIEW_LEF) -rd def_file=$(VIEWS_BUILD)/final.def \
+	  -rd tech=$(VIEWS_BUILD)/klayout.lyt > $(VIEW_LOGS)/gds_check.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|GDS CHECK)" $(VIEW_LOGS)/gds_check.log || status=1; \
 	for netlist in $(DESIGN).v $(DESIGN).physical.v; do \
-	  VIEWS_DIR=$(VIEWS_DIR) NETLIST=$$netlist LEF=$(VIEW_LEF) DEF=$(FLOW_BUILD)/final.def \
+	  VIEWS_DIR=$(VIEWS_DIR) NETLIST=$$netlist LEF=$(VIEW_LEF) DEF=$(VIEWS_BUILD)/final.def \
 	    $(OPENROAD_RUN) -log $(VIEW_LOGS)/views_check.$$netlist.log scripts/views_check.tcl > /dev/null || status=1; \
 	  grep -E "^(PASS|FAIL|VIEWS CHECK)" $(VIEW_LOGS)/views_check.$$netlist.log || status=1; \
 	done; \
