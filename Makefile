@@ -336,7 +336,8 @@ cell-report:
 
 # Whole sign-off from a clean checkout: release 1.0 and the ECO ack_timer,
 # each to GDS, the signoff command with the release bars on each
-# configuration, and the project's own checks on each final database. Every
+# configuration, the ECO's own timing check and register proof, and the
+# project's own checks on each final database. Every
 # step runs, and a target fails if any of its steps failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The two halves share only
 # the 1.0 database, so make -j2 runs them side by side.
@@ -352,6 +353,8 @@ signoff-1.0: gds
 signoff-ack_timer: $(ACK_TIMER_BUILD)/final.gds eco-source
 	@failed=""; \
 	$(SIGNOFF) run signoff/$(DESIGN)_ack_timer.toml --release --out build/signoff/$(DESIGN)_ack_timer $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) eco-check || failed="$$failed eco-check"; \
+	$(MAKE) eco-registers || failed="$$failed eco-registers"; \
 	$(MAKE) project-checks CHECK_DIR=$(ACK_TIMER_BUILD) CHECK_RTL=$(ACK_TIMER_SRC)/rtl CHECK_RESET_OUT=$(ACK_TIMER_BUILD)/reset_sim \
 	  || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff-ack_timer: failed:$$failed"; exit 1; fi

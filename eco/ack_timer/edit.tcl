@@ -38,8 +38,11 @@ if {[llength $cone_edits] || [llength $delays] || [llength $resized]} {
   set movable [dict create]
 
   # Cones
+  # A reused logic net reaches the new cells through a buffer of its own. In
+  # run ack_timer-2 one AOI221x1 drove its old loads and eight new cells at a
+  # 303 ps slew, and the timer's bit 0 missed setup by 75 ps.
   proc source_net {kind name pin} {
-    global db block cone_prefix touched
+    global db block cone_prefix touched ack_timer_tap_cell new_cells taps
     switch $kind {
       flop - macro - cell {
         set inst [$block findInst [db_name $name]]
@@ -50,6 +53,18 @@ if {[llength $cone_edits] || [llength $delays] || [llength $resized]} {
         if {$net eq "NULL"} {
           set net [odb::dbNet_create $block ${cone_prefix}[$inst getId]_$pin]
           $iterm connect $net
+        }
+        if {$kind eq "cell"} {
+          if {![dict exists $taps $name/$pin]} {
+            set tap [odb::dbInst_create $block [$db findMaster $ack_timer_tap_cell] ${cone_prefix}tap_[dict size $taps]]
+            set tapped [odb::dbNet_create $block [$tap getName]_net]
+            [$tap findITerm A] connect $net
+            [$tap findITerm Y] connect $tapped
+            lappend new_cells $tap
+            dict set taps $name/$pin $tapped
+            dict set touched [$net getName] 1
+          }
+          set net [dict get $taps $name/$pin]
         }
       }
       port {
@@ -85,6 +100,7 @@ if {[llength $cone_edits] || [llength $delays] || [llength $resized]} {
   }
 
   set new_cells {}
+  set taps [dict create]
   set tie_count 0
   set old_nets {}
   set registers {}
@@ -265,6 +281,11 @@ if {[llength $cone_edits] || [llength $delays] || [llength $resized]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
+  # New cells keep a free site on each side. Legalized against the timer's
+  # neighbours, cone cells twice took the access point of the scan input of
+  # u_txfifo.storage[2][35]_reg, and the router stopped with DRT-1231 (runs
+  # ack_timer-1 and ack_timer-3).
+  set_placement_padding -instances [get_cells [dict keys $movable]] -left 1 -right 1
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED

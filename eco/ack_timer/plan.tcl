@@ -118,20 +118,32 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 }
 
 # Delay cells
-# An endpoint that the swaps left under the target gets a delay cell in front
+# An endpoint that the swaps left under the margin gets a delay cell in front
 # of it, at its register, which steps up the ladder until the endpoint clears
-# the margin. A step that takes setup under its margin is taken back.
+# the margin. A step that takes setup under its margin is taken back. In run
+# ack_timer-2, delay cells only under the 6 ps target left ten scan enable
+# pins of one buffer's net at 3 to 5 ps in shift, round after round.
+# A delay cell gives the net it splits estimated wires, which moves the other
+# pins of that net, so the endpoints are read again up to three times.
 set delays {}
-dict for {endpoint slack} [short_endpoints $ack_timer_hold_target_ps] {
-  set iterm [sta::sta_to_db_pin $endpoint]
-  if {$iterm eq "NULL"} {
-    error "Hold endpoint [get_full_name $endpoint] is a port, which the ECO cannot delay"
+set delayed [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set added 0
+  dict for {endpoint slack} [short_endpoints $ack_timer_hold_margin_ps] {
+    set iterm [sta::sta_to_db_pin $endpoint]
+    if {$iterm eq "NULL"} {
+      error "Hold endpoint [get_full_name $endpoint] is a port, which the ECO cannot delay"
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $delayed $name]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set buffer [insert_delay $name [lindex $eco_hold_cells 0] $location 1]
+    lappend delays [list $name $buffer 0 $location]
+    dict set delayed $name 1
+    incr added
   }
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  lassign [[$iterm getInst] getLocation] x y
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set buffer [insert_delay $name [lindex $eco_hold_cells 0] $location 1]
-  lappend delays [list $name $buffer 0 $location]
+  if {!$added} break
 }
 foreach step [lrange $eco_hold_cells 1 end] {
   set grown 0

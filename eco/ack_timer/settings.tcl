@@ -26,14 +26,15 @@ foreach proc_name {read_libraries read_constraints slew_violations report_corner
 }
 
 set cone_prefix eco_ack_timer_
+set ack_timer_tap_cell BUFx4_ASAP7_75t_L
 set ack_timer_full_route 0
 
 # Margins
 # The ECO's own target is hold at +6 ps in both modes at SS and FF. The flow's
 # extraction read hold up to 0.5 ps away from sign-off's, so the plan repairs
-# to 8 ps, and only an endpoint that the swaps leave under 6 ps gets a delay
-# cell. A swap or delay cell may not take setup under 15 ps, which keeps the
-# release's +17.7 ps in reach.
+# to 8 ps, by swaps first and then by a delay cell at each endpoint still
+# under 8 ps. A swap or delay cell may not take setup under 15 ps, which keeps
+# the release's +17.7 ps in reach.
 set ack_timer_hold_target_ps 6
 set ack_timer_hold_margin_ps 8
 set ack_timer_setup_margin_ps 15
