@@ -1,5 +1,5 @@
 # ECO ack_timer: the patched RTL synthesized by the frozen script, its changed
-# cones copied into the release database, two rounds of repair on extracted
+# cones copied into the release database, three rounds of repair on extracted
 # parasitics, fill and the GDS. Every stage is stamped by content like the
 # release flow and starts from the checkpoint before it.
 
@@ -13,7 +13,7 @@ ACK_TIMER_RUN     = FLOW_BUILD=$(ACK_TIMER_BUILD) $(OPENROAD_RUN)
 ACK_TIMER_ROUTE   = FLOW_BUILD=$(ACK_TIMER_BUILD) THREADS=$(ROUTE_THREADS) \
   $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
-.PHONY: eco-synth eco-cone eco-registers eco-round-1 eco-round-2 eco-final eco-flow eco-check
+.PHONY: eco-synth eco-cone eco-registers eco-round-1 eco-round-2 eco-round-3 eco-final eco-flow eco-check
 
 $(ACK_TIMER_STAMPS)/synth: $(ACK_TIMER_SRC)/patched FORCE
 	@mkdir -p $(ACK_TIMER_STAMPS)
@@ -24,9 +24,11 @@ $(ACK_TIMER_STAMPS)/round_1: $(ACK_TIMER_STAMPS)/cone $(STAMPS)/eco FORCE
 	$(call stamp,$@,$(ACK_TIMER_DIR)/plan.tcl $(ACK_TIMER_DIR)/edit.tcl $(ACK_TIMER_TCL) $(SDC_FILES) $(ACK_TIMER_STAMPS)/cone $(STAMPS)/eco)
 $(ACK_TIMER_STAMPS)/round_2: $(ACK_TIMER_STAMPS)/round_1 FORCE
 	$(call stamp,$@,$(ACK_TIMER_DIR)/plan.tcl $(ACK_TIMER_DIR)/edit.tcl $(ACK_TIMER_TCL) $(SDC_FILES) $<)
-$(ACK_TIMER_STAMPS)/check: $(ACK_TIMER_STAMPS)/round_2 FORCE
+$(ACK_TIMER_STAMPS)/round_3: $(ACK_TIMER_STAMPS)/round_2 FORCE
+	$(call stamp,$@,$(ACK_TIMER_DIR)/speed.tcl $(ACK_TIMER_TCL) $(SDC_FILES) $<)
+$(ACK_TIMER_STAMPS)/check: $(ACK_TIMER_STAMPS)/round_3 FORCE
 	$(call stamp,$@,$(ACK_TIMER_DIR)/check.tcl $(ACK_TIMER_TCL) $(SDC_FILES) $<)
-$(ACK_TIMER_STAMPS)/final: $(ACK_TIMER_STAMPS)/round_2 FORCE
+$(ACK_TIMER_STAMPS)/final: $(ACK_TIMER_STAMPS)/round_3 FORCE
 	$(call stamp,$@,flow/final.tcl $(SETTINGS) $<)
 
 # Synthesis of the patched RTL by the frozen script
@@ -102,12 +104,23 @@ $(ACK_TIMER_BUILD)/round_2.odb: $(ACK_TIMER_STAMPS)/round_2 $(ACK_TIMER_BUILD)/r
 	  $(ACK_TIMER_ROUTE) -log $(ACK_TIMER_BUILD)/round_2.log $(ACK_TIMER_DIR)/edit.tcl > /dev/null
 	@grep -E "^ECO:" $(ACK_TIMER_BUILD)/round_2.log
 
+# Round 3: threshold-voltage swaps for setup and slew on the extraction of
+# round 2. They keep every footprint, so nothing is routed again.
+eco-round-3: $(ACK_TIMER_BUILD)/round_3.odb
+$(ACK_TIMER_BUILD)/round_3.odb: $(ACK_TIMER_STAMPS)/round_3 $(ACK_TIMER_BUILD)/round_2.odb
+	ECO_PHASE=plan ECO_INPUT=$(ACK_TIMER_BUILD)/round_2.odb ECO_SPEF=$(ACK_TIMER_BUILD)/round_2.spef \
+	  $(ACK_TIMER_RUN) -log $(ACK_TIMER_BUILD)/round_3.plan.log $(ACK_TIMER_DIR)/speed.tcl > /dev/null
+	@grep -E "^(Round|ECO)" $(ACK_TIMER_BUILD)/round_3.plan.log
+	ECO_PHASE=edit ECO_INPUT=$(ACK_TIMER_BUILD)/round_2.odb \
+	  $(ACK_TIMER_RUN) -log $(ACK_TIMER_BUILD)/round_3.log $(ACK_TIMER_DIR)/speed.tcl > /dev/null
+	@grep -E "^ECO" $(ACK_TIMER_BUILD)/round_3.log
+
 # Check on the extraction of the last round, against the ECO's targets
 eco-check: $(ACK_TIMER_BUILD)/check.txt
-$(ACK_TIMER_BUILD)/check.txt: $(ACK_TIMER_STAMPS)/check $(ACK_TIMER_BUILD)/round_2.odb
+$(ACK_TIMER_BUILD)/check.txt: $(ACK_TIMER_STAMPS)/check $(ACK_TIMER_BUILD)/round_3.odb
 	@rm -f $@
 	@status=0; for mode in func shift; do \
-	  ECO_MODE=$$mode ECO_INPUT=$(ACK_TIMER_BUILD)/round_2.odb ECO_SPEF=$(ACK_TIMER_BUILD)/round_2.spef \
+	  ECO_MODE=$$mode ECO_INPUT=$(ACK_TIMER_BUILD)/round_3.odb ECO_SPEF=$(ACK_TIMER_BUILD)/round_3.spef \
 	    $(ACK_TIMER_RUN) -log $(ACK_TIMER_BUILD)/check.$$mode.log $(ACK_TIMER_DIR)/check.tcl > /dev/null || status=1; \
 	  grep -E "^(ECO check|ECO figures|ECO CHECK)" $(ACK_TIMER_BUILD)/check.$$mode.log >> $@.partial || status=1; \
 	  grep -q "^ECO CHECK PASS" $(ACK_TIMER_BUILD)/check.$$mode.log || status=1; \
@@ -115,8 +128,8 @@ $(ACK_TIMER_BUILD)/check.txt: $(ACK_TIMER_STAMPS)/check $(ACK_TIMER_BUILD)/round
 
 # Fill, the final database, DEF and netlist, and the GDS
 eco-final: $(ACK_TIMER_BUILD)/final.odb
-$(ACK_TIMER_BUILD)/final.odb: $(ACK_TIMER_STAMPS)/final $(ACK_TIMER_BUILD)/round_2.odb
-	FLOW_BUILD=$(ACK_TIMER_BUILD) FINAL_INPUT=round_2 $(OPENROAD_RUN) -log $(ACK_TIMER_BUILD)/final.log flow/final.tcl > /dev/null
+$(ACK_TIMER_BUILD)/final.odb: $(ACK_TIMER_STAMPS)/final $(ACK_TIMER_BUILD)/round_3.odb
+	FLOW_BUILD=$(ACK_TIMER_BUILD) FINAL_INPUT=round_3 $(OPENROAD_RUN) -log $(ACK_TIMER_BUILD)/final.log flow/final.tcl > /dev/null
 
 $(ACK_TIMER_BUILD)/final.gds: $(ACK_TIMER_BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
