@@ -334,6 +334,12 @@ unit-sizes:
 cell-report:
 	DB=$(DB) $(OPENROAD_RUN) scripts/cell_report.tcl
 
+# ECO ack_timer on the release 1.0 database: the patched sources, the ECO
+# stages and their checks. Included ahead of the sign-off targets, which name
+# its files.
+include eco/ack_timer/source.mk
+include eco/ack_timer/flow.mk
+
 # Whole sign-off from a clean checkout: release 1.0 and the ECO ack_timer,
 # each to GDS, the signoff command with the release bars on each
 # configuration, the ECO's own timing check and register proof, and the
@@ -370,8 +376,3 @@ project-checks:
 	$(MAKE) cell-report DB=$(CHECK_DIR)/final.odb || failed="$$failed cell-report"; \
 	$(MAKE) floorplan-check FLOORPLAN_DB=$(CHECK_DIR)/final.odb FLOORPLAN_PENDING= || failed="$$failed floorplan-check"; \
 	if [ -n "$$failed" ]; then echo "project checks of $(CHECK_DIR): failed:$$failed"; exit 1; fi
-
-# ECO ack_timer on the release 1.0 database: the patched sources, the ECO
-# stages and their checks
-include eco/ack_timer/source.mk
--include eco/ack_timer/flow.mk
