@@ -344,21 +344,23 @@ include eco/ack_timer/flow.mk
 # each to GDS, the signoff command with the release bars on each
 # configuration, the ECO's own timing check and register proof, and the
 # project's own checks on each final database. Every
-# step runs, and a target fails if any of its steps failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The two halves share only
-# the 1.0 database, so make -j2 runs them side by side.
+# step runs, and a target fails if any of its steps failed. The release bars
+# are the default; SIGNOFF_FLAGS=--record renews runs/signoff.csv instead,
+# which a release run cannot do. The two halves share only the 1.0 database,
+# so make -j2 runs them side by side.
+SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-1.0 signoff-ack_timer project-checks
 signoff: signoff-1.0 signoff-ack_timer
 
 signoff-1.0: gds
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) project-checks CHECK_DIR=$(FLOW_BUILD) CHECK_RTL=rtl CHECK_RESET_OUT=build/reset_sim || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff-1.0: failed:$$failed"; exit 1; fi
 
 signoff-ack_timer: $(ACK_TIMER_BUILD)/final.gds eco-source
 	@failed=""; \
-	$(SIGNOFF) run signoff/$(DESIGN)_ack_timer.toml --release --out build/signoff/$(DESIGN)_ack_timer $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/$(DESIGN)_ack_timer.toml --out build/signoff/$(DESIGN)_ack_timer $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) eco-check || failed="$$failed eco-check"; \
 	$(MAKE) eco-registers || failed="$$failed eco-registers"; \
 	$(MAKE) project-checks CHECK_DIR=$(ACK_TIMER_BUILD) CHECK_RTL=$(ACK_TIMER_SRC)/rtl CHECK_RESET_OUT=$(ACK_TIMER_BUILD)/reset_sim \
