@@ -424,7 +424,8 @@ cases below.
      - place-3 is recorded with both causes named. A fence on the ``rxreturn``
        registers alone, with timing-driven placement, was not tried, because the taps
        of F1 reached the clock targets on placement parasitics without one.
-     - open as an alternative, not needed at the tree stage
+     - open as an alternative, not needed at the tree stage; the ECO ``ack_timer`` keeps
+       1.0's placement and changes nothing here
    * - F4
      - Pad buffers are timed stacked at the gate before legalization, which fits the
        10 to 20 ps by which padded regions came out later once extracted.
@@ -451,20 +452,22 @@ cases below.
        depth rule.
      - note
      - Not changed.
-     - open
+     - open; the ECO ``ack_timer`` leaves the clock tree and the SRAMs' clock pins as
+       they were
    * - F8
      - The clock root buffer sits over the east replay pair and is legalized into its
        pin channel.
      - note
      - Not changed. Detailed routing of route-3 shows whether the channel suffers.
-     - open
+     - open; route-3 and the ECO ``ack_timer`` routed clean, and the ECO's new cells and
+       rerouted nets lie west of the first replay SRAM, far from that channel
    * - F9
      - The span model reproduces the spans. A region held at its pin-pitch width is
        rounded to the nearest site and could fall short of it, and the tag SRAM is
        142 um from ``rxreturn``, whose lookups cross ``txframe``.
      - minor
      - Not changed. The width rounding stops the floorplan with an error if it bites.
-     - open
+     - open; the ECO ``ack_timer`` keeps 1.0's floorplan and spans
    * - F10
      - The plan described a fixed trunk band, span-centre taps, a fanout of 14 and
        the tree builder below the gates, none of which the flow now does.
@@ -476,17 +479,25 @@ Found while testing the surviving mutants
 -----------------------------------------
 
 Mutant 90 (the acknowledgement timer's re-arm condition stuck at 0) survived every bench
-run. Working out why showed a fault in the design, not in the bench.
+run of release 1.0. Working out why showed a fault in the design, not in the bench (T1).
+The first patch for T1 still left mutant 90 alive, and that showed a second way the
+timer broke the same rule (T2). Both are fixed by the ECO ``ack_timer`` of release 1.1,
+which changes only the timer's enable: the timer now runs from the first advance or
+replay request that owes a control flit, and nothing after that holds it. With that
+enable, sign-off's mutant run proves mutant 90 equivalent and draws another in its place.
+The fix restores rule 4 of Sending as the specification already states it, so it had
+no design review of its own. Both cases fail on the RTL of release 1.0, which keeps it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 5 33 8 26 14 14
 
    * - Case
      - Failing case
      - Severity
      - Fix
-     - Status
+     - Release 1.0
+     - Release 1.1
    * - T1
      - The framer holds its acknowledgement timer while its replay request is set. With
        the block idle, a corrupted DIMM control flit is counted as a link error, but no
@@ -496,7 +507,21 @@ run. Working out why showed a fault in the design, not in the bench.
        traffic flowing. The mutant, which lets the timer run, sent the request after
        43 cycles.
      - serious
-     - Let the timer run while the request stays set, so that an owed control flit goes
-       out within ``ACK_INTERVAL`` cycles, and add the directed case to ``+test=link``.
-     - open: the RTL of the layout runs is unchanged, and no bench case for it is in the
-       bench yet, because it fails on this RTL
+     - An advance or the replay request arms the timer only while no control flit is
+       owed, and the armed timer runs. Directed case in ``+test=link``: one corrupted DIMM control
+       flit on an idle link, and the request must reach the PHY within
+       ``ACK_INTERVAL`` plus 18 cycles between the pins and the framer (50 in all).
+     - open: fails in ``+test=link`` on the RTL and on the synthesized netlist
+     - fixed: 39.8 cycles in ``+test=link`` on the ECO's RTL, and the link
+       model finds no error; the old rule fails in nine steps
+   * - T2
+     - The timer also stopped for a cycle at each further DIMM control flit that
+       arrived while a control flit was owed. A series of 16 DIMM control flits, each
+       returning one held credit to an idle host, brought the acknowledgement to the
+       PHY 54.8 cycles after the first, against the 50 of T1. Rule 4 counts from the
+       first advance.
+     - serious
+     - As T1: a later advance sets nothing and holds nothing. Directed case in
+       ``+test=link`` after the T1 case.
+     - open: fails in ``+test=link`` (54.8 cycles)
+     - fixed: 39.8 cycles in ``+test=link`` on the ECO's RTL

@@ -118,7 +118,7 @@ $(ACK_TIMER_BUILD)/round_3.odb: $(ACK_TIMER_STAMPS)/round_3 $(ACK_TIMER_BUILD)/r
 # Check on the extraction of the last round, against the ECO's targets
 eco-check: $(ACK_TIMER_BUILD)/check.txt
 $(ACK_TIMER_BUILD)/check.txt: $(ACK_TIMER_STAMPS)/check $(ACK_TIMER_BUILD)/round_3.odb
-	@rm -f $@
+	@rm -f $@ $@.partial
 	@status=0; for mode in func shift; do \
 	  ECO_MODE=$$mode ECO_INPUT=$(ACK_TIMER_BUILD)/round_3.odb ECO_SPEF=$(ACK_TIMER_BUILD)/round_3.spef \
 	    $(ACK_TIMER_RUN) -log $(ACK_TIMER_BUILD)/check.$$mode.log $(ACK_TIMER_DIR)/check.tcl > /dev/null || status=1; \
