@@ -17,6 +17,52 @@ and signoff-4 (the whole ``signoff run`` before and after eco-3), all recorded i
 ``runs/runs.rst``. Those runs used the current RTL, with a command queue of 12 entries
 and the fixes for review cases C5 and C7, and the current flow and power grid.
 
+Release 1.1 adds one functional ECO (section Release 1.1). Its database passed the whole
+``signoff run`` of its own configuration (run signoff-5) and the project's own checks,
+but it is not yet signed off as a release, because the clean-checkout ``make signoff``
+of both configurations has not run.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the logic in one place. The acknowledgement timer of TX framing now
+runs from the first acknowledgement advance or replay request that owes a control flit,
+and nothing after that holds it (the design review, cases T1 and T2). Before, a DIMM
+control flit that failed its CRC on an idle link brought no replay request at all, and
+the link recovered only by the DIMM's replay time-out. The change is an ECO on the routed
+database of release 1.0, so the block's outside is the same:
+
+==================  ==========================================================================
+View                Release 1.1 against 1.0
+==================  ==========================================================================
+LEF abstract        unchanged: the same outline, pins, pin order and blockages (sign-off's
+                    frozen check keeps ports, pins, pin order and outline)
+GDS                 new; the changed cells and wires lie in the framer and at the hold
+                    endpoints, the rest of the layout as in 1.0
+netlists            new: 79 cells added (27 for the timer's logic, 3
+                    buffers, 49 hold delay cells), 26 removed, 87 swapped to
+                    another threshold voltage, 87,088 instances in all
+Liberty             new models at SS and FF, from the ECO's final database
+SPEF                new, extracted from the ECO's final database
+SDC, port budgets   the same constraints, written again on the new netlist
+==================  ==========================================================================
+
+``make views VIEWS_BUILD=build/eco/ack_timer VIEWS_DIR=build/views/ack_timer`` built
+every view from the ECO's final database (run ack_timer-4) and read each one back, and
+every check passed. The LEF is byte for byte release 1.0's. The Liberty models give a
+``clk_core`` insertion of 300.7 ps at SS and 195.1 ps at FF (301.0 ps and 195.1 ps in
+release 1.0).
+
+The clock tree is unchanged (sign-off's frozen check). On the ECO's final database the
+clock report gives ``clk_core`` 335.9 ps of insertion and 68.9 ps of skew at SS and
+213.8 ps and 43.0 ps at FF, against 336.2, 69.1, 213.8 and 43.0 ps in release 1.0, and
+the port registers stay within -24.6 and +25.9 ps of the mean at SS. Hold has at least
+8.1 ps of slack in both modes at FF and 14.7 ps at SS on the block's own extraction
+(run ack_timer-4), where release 1.0 had 3.4 ps, so a flat timing of the chip that reads
+hold inside the block 4 to 6 ps worse than the block alone still passes. Setup is 1.5 ps
+lower than in release 1.0, at +16.2 ps. The rest of these
+notes describe release 1.0 and hold for 1.1 unless a figure is marked.
+
 Views
 -----
 
@@ -401,11 +447,9 @@ slew with a buffer ladder, and the sign-off configuration lists the reset crossi
 can read hold inside a block a few picoseconds worse than the block alone, so the block
 should be timed flat as well as from its views.
 
-One weakness of the RTL is known and not fixed in the RTL of these runs (the design
-review, case T1). The framer holds its acknowledgement timer while its replay request is
-set. When the block is idle and a control flit from the DIMM fails its CRC, the host
-counts the link error but sends no control flit with the replay request (none within
-2,000 cycles in a directed run). The link then recovers only by the DIMM's replay
-time-out, so an error on an idle link costs that whole time-out. The planned fix lets the
-timer run while the request is set, so that the owed control flit goes out within
-``ACK_INTERVAL`` cycles, and adds the directed case to ``+test=link``.
+One weakness of the RTL of release 1.0 is known (the design review, cases T1 and T2).
+The framer held its acknowledgement timer while its replay request was set, and for a
+cycle at each further DIMM control flit. When the block is idle and a control flit from
+the DIMM fails its CRC, release 1.0 counts the link error but sends no control flit with
+the replay request, so the link recovers only by the DIMM's replay time-out. Release 1.1
+fixes both (section Release 1.1).

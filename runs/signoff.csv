@@ -17,3 +17,21 @@ elara_mc,setup_slack_ns,0.017709
 elara_mc,synth_cells,83607
 elara_mc,timed_endpoints,88983
 elara_mc,wire_length_um,568111
+elara_mc_ack_timer,bench_cycles,19168
+elara_mc_ack_timer,bench_rx_line_mbps,13987
+elara_mc_ack_timer,bench_rx_mbps,25600
+elara_mc_ack_timer,bench_tx_line_mbps,14073
+elara_mc_ack_timer,bench_tx_mbps,25600
+elara_mc_ack_timer,cell_area_um2,13513.4
+elara_mc_ack_timer,core_area_um2,31469.5
+elara_mc_ack_timer,die_area_um2,32479.6
+elara_mc_ack_timer,excepted_endpoints,106426
+elara_mc_ack_timer,exceptions,31
+elara_mc_ack_timer,hold_slack_ns,0.008083
+elara_mc_ack_timer,max_delays_ns,11.25
+elara_mc_ack_timer,period_ns,1.25
+elara_mc_ack_timer,power_mw,83.7503
+elara_mc_ack_timer,setup_slack_ns,0.016204
+elara_mc_ack_timer,synth_cells,83746
+elara_mc_ack_timer,timed_endpoints,88983
+elara_mc_ack_timer,wire_length_um,568335
