@@ -40,7 +40,7 @@ SS, FF and TT, gate enables, scan shift simulation, reset simulation of the patc
 cell report, floorplan check), as did `make views` on it. What a release needs and 1.1
 lacks is the one `make signoff` in a clean checkout that runs both configurations with
 the release bars. Two attempts stopped at once on faults of the Makefile (see What is
-open), and there was no time for a third in the session that built the ECO. Release 1.0 stays the signed-off
+open), and there was no time for a third before this commit. Release 1.0 stays the signed-off
 release.
 
 Targets
