@@ -347,10 +347,17 @@ include eco/ack_timer/flow.mk
 # step runs, and a target fails if any of its steps failed. The release bars
 # are the default; SIGNOFF_FLAGS=--record renews runs/signoff.csv instead,
 # which a release run cannot do. The two halves share only the 1.0 database,
-# so make -j2 runs them side by side.
+# so make -j2 runs them side by side. In make signoff, the 1.0 half waits for
+# the ECO's GDS (an order-only prerequisite), because the ECO's detailed
+# routing peaks at 34 GB, and a sign-off run beside it could take the
+# machine past its 48 GB (sign-off's own peak was not measured);
+# signoff-1.0 alone builds only 1.0.
 SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-1.0 signoff-ack_timer project-checks
 signoff: signoff-1.0 signoff-ack_timer
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-1.0: | $(ACK_TIMER_BUILD)/final.gds
+endif
 
 signoff-1.0: gds
 	@failed=""; \

@@ -7,6 +7,13 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
+# Release 1.0's worst setup slack at SS in func (run signoff-4), which a path
+# through the ECO's cells may not fall under, and the margin that the plan
+# keeps over it, since the check's extraction reads the same figures as the
+# plan's (runs ack_timer-4 and signoff-5 gave the same +16.2 ps).
+set ack_timer_release_setup_ps 17.7
+set ack_timer_release_setup_margin_ps 0.5
+
 set phase $::env(ECO_PHASE)
 set edits_file $out_dir/round_3.edits
 
@@ -88,6 +95,67 @@ if {$phase eq "plan"} {
       }
     }
     puts "ECO: setup pass $pass, $swapped cells one flavour faster"
+    if {!$swapped} break
+  }
+
+  # Release setup
+  # A path through a cell that the ECO added may not end slower than release
+  # 1.0's worst setup slack. Each such path under that figure, with a margin,
+  # gets the same swaps and take-back rule as above, with the ECO's own cells
+  # first and the release's cells only after them, so that the release's cells
+  # stay unchanged where the new ones suffice.
+  set release_target [expr {$ack_timer_release_setup_ps + $ack_timer_release_setup_margin_ps}]
+  for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $release_target \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set endpoint [get_property $path_end endpoint]
+      set start [get_property $path_end startpoint]
+      set pins [[$path_end path] pins]
+      if {[lindex $pins 0] ne $endpoint} {
+        set pins [lreverse $pins]
+      }
+      set new_cells {}
+      set old_cells {}
+      foreach pin [lrange $pins 1 end] {
+        if {$pin eq $start} break
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        set name [[$iterm getInst] getName]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
+        if {[string match $cone_prefix* $name]} {
+          lappend new_cells $name
+        } else {
+          lappend old_cells $name
+        }
+      }
+      if {![llength $new_cells]} continue
+      foreach name [concat $new_cells $old_cells] {
+        set master [get_property [get_cells $name] ref_name]
+        set faster [faster_flavour $master]
+        if {$faster ne "" && [[ord::get_db] findMaster $faster] eq "NULL"} continue
+        while {$faster ne "" && [get_property $endpoint slack_max] < $release_target} {
+          set before [get_property $endpoint slack_max]
+          replace_cell $name $faster
+          set hold 1e30
+          foreach cell_pin [get_pins -of_objects [get_cells $name]] {
+            set hold [expr {min($hold, [get_property $cell_pin slack_min])}]
+          }
+          if {[get_property $endpoint slack_max] <= $before || $hold < $ack_timer_hold_margin_ps} {
+            replace_cell $name $master
+            break
+          }
+          lappend edits [list swap $name $faster]
+          puts [format "ECO: %s to %s for %s, %.1f ps" $name $faster [get_full_name $endpoint] \
+                  [get_property $endpoint slack_max]]
+          incr swapped
+          set master $faster
+          set faster [faster_flavour $master]
+        }
+        if {[get_property $endpoint slack_max] >= $release_target} break
+      }
+    }
+    puts "ECO: release setup pass $pass, $swapped cells one flavour faster"
     if {!$swapped} break
   }
 
