@@ -31,7 +31,7 @@ elara_mc_ack_timer,hold_slack_ns,0.008083
 elara_mc_ack_timer,max_delays_ns,11.25
 elara_mc_ack_timer,period_ns,1.25
 elara_mc_ack_timer,power_mw,83.7503
-elara_mc_ack_timer,setup_slack_ns,0.016204
+elara_mc_ack_timer,setup_slack_ns,0.017696
 elara_mc_ack_timer,synth_cells,83746
 elara_mc_ack_timer,timed_endpoints,88983
 elara_mc_ack_timer,wire_length_um,568335
