@@ -18,9 +18,9 @@ and signoff-4 (the whole ``signoff run`` before and after eco-3), all recorded i
 and the fixes for review cases C5 and C7, and the current flow and power grid.
 
 Release 1.1 adds one functional ECO (section Release 1.1). Its database passed the whole
-``signoff run`` of its own configuration (run signoff-5) and the project's own checks,
-but it is not yet signed off as a release, because the clean-checkout ``make signoff``
-of both configurations has not run.
+``signoff run`` of its own configuration (run signoff-6), but it is not yet signed off as
+a release: the clean-checkout ``make signoff`` of both configurations (run release-1.1)
+had not ended when this was written.
 
 Release 1.1
 -----------
@@ -59,8 +59,9 @@ clock report gives ``clk_core`` 335.9 ps of insertion and 68.9 ps of skew at SS 
 the port registers stay within -24.6 and +25.9 ps of the mean at SS. Hold has at least
 8.1 ps of slack in both modes at FF and 14.7 ps at SS on the block's own extraction
 (run ack_timer-4), where release 1.0 had 3.4 ps, so a flat timing of the chip that reads
-hold inside the block 4 to 6 ps worse than the block alone still passes. Setup is 1.5 ps
-lower than in release 1.0, at +16.2 ps. The rest of these
+hold inside the block 4 to 6 ps worse than the block alone still passes. Setup is
+release 1.0's +17.7 ps, on a path that the ECO does not touch; the timer's new logic has
++23.0 ps at the worst (run ack_timer-5). The rest of these
 notes describe release 1.0 and hold for 1.1 unless a figure is marked.
 
 Views
