@@ -513,7 +513,8 @@ no design review of its own. Both cases fail on the RTL of release 1.0, which ke
        ``ACK_INTERVAL`` plus 18 cycles between the pins and the framer (50 in all).
      - open: fails in ``+test=link`` on the RTL and on the synthesized netlist
      - fixed: 39.8 cycles in ``+test=link`` on the ECO's RTL, and the link
-       model finds no error; the old rule fails in nine steps
+       model finds no error; the old rule fails in nine steps. Release run
+       release-1.1: bench and gate-level runs on both netlists pass
    * - T2
      - The timer also stopped for a cycle at each further DIMM control flit that
        arrived while a control flit was owed. A series of 16 DIMM control flits, each
@@ -524,4 +525,4 @@ no design review of its own. Both cases fail on the RTL of release 1.0, which ke
      - As T1: a later advance sets nothing and holds nothing. Directed case in
        ``+test=link`` after the T1 case.
      - open: fails in ``+test=link`` (54.8 cycles)
-     - fixed: 39.8 cycles in ``+test=link`` on the ECO's RTL
+     - fixed: 39.8 cycles in ``+test=link`` on the ECO's RTL (release-1.1)

@@ -17,10 +17,10 @@ and signoff-4 (the whole ``signoff run`` before and after eco-3), all recorded i
 ``runs/runs.rst``. Those runs used the current RTL, with a command queue of 12 entries
 and the fixes for review cases C5 and C7, and the current flow and power grid.
 
-Release 1.1 adds one functional ECO (section Release 1.1). Its database passed the whole
-``signoff run`` of its own configuration (run signoff-6), but it is not yet signed off as
-a release: the clean-checkout ``make signoff`` of both configurations (run release-1.1)
-had not ended when this was written.
+Release 1.1 adds one functional ECO (section Release 1.1) and is signed off: one
+``make -j2 signoff`` in a clean checkout of its commit (run release-1.1) rebuilt release
+1.0 and the ECO and ended with SIGNOFF PASS under the release bars for both sign-off
+configurations, and the project's own checks passed on both final databases.
 
 Release 1.1
 -----------
@@ -48,8 +48,8 @@ SDC, port budgets   the same constraints, written again on the new netlist
 ==================  ==========================================================================
 
 ``make views VIEWS_BUILD=build/eco/ack_timer VIEWS_DIR=build/views/ack_timer`` built
-every view from the ECO's final database (run ack_timer-4) and read each one back, and
-every check passed. The LEF is byte for byte release 1.0's. The Liberty models give a
+every view from the ECO's final database (ack_timer-5's, the one that run release-1.1
+signed off, sha256 ``12e70e9dc59b5b6d``) and read each one back, and every check passed. The LEF is byte for byte release 1.0's. The Liberty models give a
 ``clk_core`` insertion of 300.7 ps at SS and 195.1 ps at FF (301.0 ps and 195.1 ps in
 release 1.0).
 
@@ -58,7 +58,7 @@ clock report gives ``clk_core`` 335.9 ps of insertion and 68.9 ps of skew at SS 
 213.8 ps and 43.0 ps at FF, against 336.2, 69.1, 213.8 and 43.0 ps in release 1.0, and
 the port registers stay within -24.6 and +25.9 ps of the mean at SS. Hold has at least
 8.1 ps of slack in both modes at FF and 14.7 ps at SS on the block's own extraction
-(run ack_timer-4), where release 1.0 had 3.4 ps, so a flat timing of the chip that reads
+(run ack_timer-5; sign-off read +8.1 and +15.4 ps in release-1.1), where release 1.0 had 3.4 ps, so a flat timing of the chip that reads
 hold inside the block 4 to 6 ps worse than the block alone still passes. Setup is
 release 1.0's +17.7 ps, on a path that the ECO does not touch; the timer's new logic has
 +23.0 ps at the worst (run ack_timer-5). The rest of these

@@ -17,7 +17,7 @@ Releases
 | Release | Content signed off | Runs | Verdict | Date |
 |---|---|---|---|---|
 | 1.0 | commit `775cb5c`; `rtl/`, `tb/`, `constraints/` and `flow/` are unchanged since and locked | route-3, eco-3, signoff-4 | `SIGNOFF PASS elara_mc: 27 passed`, and the project's own checks passed | 2026-12-21 |
-| 1.1 | not released yet; the candidate is commit `89c4708` | ack_timer-5, signoff-6 | `SIGNOFF PASS elara_mc_ack_timer: 29 passed` in the development build (signoff-6, `--record`); the clean-checkout `make signoff` of both configurations (run release-1.1) had not ended when this row was written, so not signed off as a release | 2026-12-22 |
+| 1.1 | commit `89c4708`: release 1.0 with the ECO `ack_timer` in `eco/ack_timer/` and `signoff/elara_mc_ack_timer.toml` | ack_timer-5, signoff-6, release-1.1 | `SIGNOFF PASS elara_mc_ack_timer: 30 passed` and `SIGNOFF PASS elara_mc: 29 passed`, both with `--release`, from one `make -j2 signoff` in a clean checkout with an empty build folder (release-1.1), and the project's own checks passed on both final databases | 2026-12-22 |
 
 Release 1.1 is release 1.0 with one functional ECO, `ack_timer`, made on 1.0's routed
 database. It fixes review cases T1 and T2 (`doc/design_review.rst`): the framer's
@@ -32,28 +32,28 @@ Git tags are a convenience only; this table is the record of a release.
 
 ![The framer's area after the ECO (run ack_timer-5): the ECO's cells in white beside the timer's registers, west of the first replay SRAM, with the delay cells of both ECOs](runs/ack_timer-5.png)
 
-Release 1.1 is **not signed off yet**. Its design passes: the whole `signoff run` of the
-ECO's configuration on the ECO's final database (run signoff-6) ended with
-`SIGNOFF PASS elara_mc_ack_timer: 29 passed; not applicable: antenna, rebuilt, levels,
-faults, record`. What a release needs is the one `make signoff` in a clean checkout that
-runs both configurations with the release bars and the project's own checks on both
-final databases (run release-1.1, of commit `89c4708`), which had not ended when this
-was written. Release 1.0 stays the signed-off release until it has.
+Release 1.1 is **signed off**. One `make -j2 signoff` in a clean clone of commit `89c4708`,
+with an empty build folder (run release-1.1, 3 h 30 min), rebuilt release 1.0 and the
+ECO from synthesis and ended with `SIGNOFF PASS elara_mc_ack_timer: 30 passed; not
+applicable: antenna, rebuilt, levels, faults` and `SIGNOFF PASS elara_mc: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, both under the release bars, and
+with the ECO's check, its register proof and the project's own checks of both final
+databases passing. The ECO's final database it built is byte for byte the one of
+signoff-6. Release 1.0's figures came out as recorded.
 
 Targets
 -------
 
-The 1.0 column is run signoff-4 and route-3 after eco-3, as released. The 1.1 column is
-run ack_timer-5 (the ECO's own check) and run signoff-6 (the `signoff` command on that
-database), both in the development build; the rows of the project's own checks (clock
-report, gate enables, scan shift, cell report) are still those of ack_timer-4's database, which differs from ack_timer-5's only in the flavour of two
-cells that the ECO added.
+The 1.0 column is run signoff-4 and route-3 after eco-3, as released; run release-1.1
+rebuilt it and gave the same sign-off figures. The 1.1 column is run release-1.1 (the
+`signoff` command with the release bars, the ECO's check and the project's checks of the
+ECO's final database) and run ack_timer-5 for the ECO's own extraction.
 
 | Target | Limit | 1.0 | 1.1 |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | WNS 0 or better | +17.7 ps at the worst, every mode and corner | +17.7 ps at the worst, release 1.0's own path; the timer's cone +23.0 ps at the worst; ECO check, and +17.7 ps in signoff-6 |
-| Hold at SS and FF, `func` and `shift` | 0 or better; the ECO's own target +6 ps | +3.4 ps at the worst (`fab_wdat_mask[14]` at FF) | +8.1 ps at FF, +14.7 ps at SS, both modes, ECO check; +8.1 ps at FF in signoff-6 (+15.4 ps at SS) |
-| Slew, capacitance | Liberty (320 ps) | worst 285.2 ps; capacitance 11.3 fF against 23.0 fF | no pin over its limit, ECO check; electrical pass in signoff-6 |
+| Setup at SS, 5% OCV, both modes | WNS 0 or better | +17.7 ps at the worst, every mode and corner | +17.7 ps at the worst, release 1.0's own path; the timer's cone +23.0 ps at the worst; ECO check, and +17.7 ps (17.696) in release-1.1 |
+| Hold at SS and FF, `func` and `shift` | 0 or better; the ECO's own target +6 ps | +3.4 ps at the worst (`fab_wdat_mask[14]` at FF) | +8.1 ps at FF, +14.7 ps at SS, both modes, ECO check; +8.1 ps at FF in release-1.1 (+15.4 ps at SS) |
+| Slew, capacitance | Liberty (320 ps) | worst 285.2 ps; capacitance 11.3 fF against 23.0 fF | no pin over its limit, ECO check; electrical pass in release-1.1 |
 | `clk_core` insertion | at most 350 ps | 336.2 ps at SS, 213.8 ps at FF, extracted | 335.9 ps at SS, 213.8 ps at FF, extracted (clock report) |
 | `clk_core` skew | at most 80 ps | 69.1 ps at SS, 43.0 ps at FF, extracted | 68.9 ps at SS, 43.0 ps at FF, extracted (clock report) |
 | PHY clock insertion and skew | 350 ps, 80 ps | `clk_txphy` 174.1 and 20.8 ps, `clk_rxphy` 196.9 and 14.4 ps at SS | `clk_txphy` 174.1 and 20.8 ps, `clk_rxphy` 196.9 and 14.4 ps at SS |
@@ -64,8 +64,8 @@ cells that the ECO added.
 | Scan shift through every chain | no mismatch | pass, 16 chains, 17,239 stages | pass, 16 chains, 17,239 stages |
 | SLVT share | at most 35% | 3.4% of 87,025 cells | 3.4% of 87,078 cells |
 | Starting utilization | 52% | 51.3% at the floorplan, 55.3% placed | unchanged (same floorplan and placement) |
-| Static IR drop | 3% per rail | VDD 2.34%, VSS 1.31% | VDD 2.34% (16.4 mV), signoff-6 |
-| Power | within the specification | 83.75 mW in the workload run at TT | 83.75 mW, signoff-6 |
+| Static IR drop | 3% per rail | VDD 2.34%, VSS 1.31% | VDD 2.34% (16.4 mV), release-1.1 |
+| Power | within the specification | 83.75 mW in the workload run at TT | 83.75 mW, release-1.1 |
 | `tx_mbps`, `rx_mbps` | at least 25,600 | 25,600 and 25,600 | 25,600 and 25,600 (ECO function checks) |
 | Line-data rate, 1:1 mix (own limit) | at least 13,824 MB/s | TX 14,073, RX 13,987 MB/s | TX 14,073, RX 13,987 MB/s (ECO function checks) |
 | Accept to TX FIFO | at most 8 cycles | worst 8 of 8 at the reference points, 11.18 of 14 at the pins | same |
@@ -76,12 +76,12 @@ cells that the ECO added.
 | Mutants | 85% of all, 70% of control | 27 of 30 (26 by the main bench alone) and 18 of 20 | 27 of 30 (26 by the main bench alone) and 19 of 20; mutant 90 proved equivalent |
 | Protocol models | no error | no error (link_errors 5.59 M states) | no error with the acknowledgement timer (link_errors 8.04 M states, link_reset 1.51 M, link_resend 4.28 M, pipeline 0.56 M); the old timer rule fails in nine steps |
 | Four-state reset simulation | no unknown control output | pass | pass, on the patched RTL |
-| Gate-level simulation | every run, random and all-ones starts | 24 of 24 on both netlists | 24 of 24 runs pass on the new synthesis and the final netlist, signoff-6 |
-| Equivalence | final netlist against synthesis and the RTL | both pass | both pass, the final netlist against the new synthesis and the patched RTL (12 of 53,586 points on random cycles), signoff-6 |
+| Gate-level simulation | every run, random and all-ones starts | 24 of 24 on both netlists | 24 of 24 runs pass on the new synthesis and the final netlist, release-1.1 |
+| Equivalence | final netlist against synthesis and the RTL | both pass | both pass, the final netlist against the new synthesis and the patched RTL (12 of 53,586 points on random cycles), release-1.1 |
 | Frozen layout | ports, pins, pin order, outline, clock tree, placement kept | not applicable | pass: 79 cells added, 26 removed (the listed exceptions), 87 resized, none moved, 159 nets rerouted |
 | Detailed routing | no violation | 0 violations (route-3, eco-3) | 0 violations, 124 nets rerouted in 14 minutes (ack_timer-4) |
-| DRC | no class beyond a stock block's | pass | pass, signoff-6 |
-| LVS, parasitics, routing, crossings, placement, grid, clocks | pass | pass | pass, signoff-6 |
+| DRC | no class beyond a stock block's | pass | pass, release-1.1 |
+| LVS, parasitics, routing, crossings, placement, grid, clocks | pass | pass | pass, release-1.1 |
 
 Sign-off timing is the `signoff` command's own, on the routed and extracted layout. The
 clock report figures are the project's own (`make clock-report`), on the final database
@@ -91,11 +91,11 @@ with extracted parasitics read back into the timer; its text for SS, FF and TT i
 
 What is open:
 
-* release 1.1's release run (release-1.1, `make -j2 signoff` in a clean clone of commit `89c4708` with an empty build folder) had not ended when this was written. Two earlier attempts stopped at once on faults of the Makefile (no rule for the ECO's GDS; `--release` and `--record` passed together), both fixed before it.
 * four mutant survivors, 7, 8 and 29 (all) and 91 (control), which no test that the specification allows can catch. Mutant 90 of release 1.0, which led to cases T1 and T2, is proved equivalent on 1.1's RTL.
 * the bench checks the TX line-data rate against 85% of the 1:1 ceiling (13,056 MB/s), where the plan states 90% (13,824 MB/s); the measured 14,073 MB/s meets both.
 * review findings F3, F4, F7, F8 and F9 of the floorplan and clock change (`doc/design_review.rst`), which the closure did not need and the ECO does not touch.
 * every timing, power and drop figure on a path through an SRAM rests on the kit's typical-only SRAM views, and the SRAMs are empty cells in the GDS.
+* the ECO's third-round plan session prints a setup WNS of -1423.6 ps in its closing summary after its swaps, while its per-corner path list, a fresh session and the ECO's check all read +17.7 ps (ack_timer-5). The cause was not found; only the check's and sign-off's figures are used.
 * release 1.0 keeps cases T1 and T2: both fail in `+test=link` on its RTL, and its hold slack (+3.4 ps) leaves no room for the 4 to 6 ps by which a flat chip timing reads hold inside a block worse.
 
 RTL freeze and ECOs
@@ -177,7 +177,10 @@ Running
 
 Thread counts are pinned: `THREADS=8` for the stages and `ROUTE_THREADS=14` for detailed
 routing are the defaults, and they gave the recorded runs. Detailed routing peaked at
-33.5 GB with 14 threads (eco-3), and the ECO's routing at 34.2 GB (ack_timer-4).
+33.5 GB with 14 threads (eco-3), and the ECO's routing at 34.2 GB (ack_timer-4). The
+largest process of the release run `make -j2 signoff` peaked at 35.3 GB (release-1.1);
+`make signoff` starts release 1.0's sign-off only after the ECO's GDS, so that no
+sign-off run shares the machine with that routing.
 
 `build/` is a scratch folder; on a development machine it is best a link to a folder
 outside the checkout.
