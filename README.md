@@ -160,7 +160,7 @@ Running
 | `make gds` | detailed routing, the ECO on the routed database (`ECO=0` leaves it out), fill, the final database and netlist, and the GDS of release 1.0 |
 | `make eco-source` | the patched copy of the sources for the ECO `ack_timer` |
 | `make eco-flow` | the ECO `ack_timer` from 1.0's routed database to its GDS in `build/eco/ack_timer/`, with its timing check and register proof |
-| `make signoff` | release 1.0 and the ECO to GDS, `signoff run --release` on both configurations, and the project's own checks on both final databases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make -j2` runs the two halves side by side |
+| `make signoff` | release 1.0 and the ECO to GDS, `signoff run --release` on both configurations, and the project's own checks on both final databases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make -j2` runs the two sign-off halves side by side once the ECO's GDS is built |
 | `make signoff-1.0`, `make signoff-ack_timer` | one half of `make signoff` |
 | `make project-checks CHECK_DIR=...` | clock report, gate enables, scan shift simulation, reset simulation, cell report and floorplan check of one final database |
 | `make clock-report` | per-region insertion, skew, register boxes, trunk cells, segments, gate enables, port registers and the gating share, at SS, FF and TT |
