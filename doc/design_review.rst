@@ -511,7 +511,8 @@ no design review of its own. Both cases fail on the RTL of release 1.0, which ke
        owed, and the armed timer runs. Directed case in ``+test=link``: one corrupted DIMM control
        flit on an idle link, and the request must reach the PHY within
        ``ACK_INTERVAL`` plus 18 cycles between the pins and the framer (50 in all).
-     - open: fails in ``+test=link`` on the RTL and on the synthesized netlist
+     - open: fails in ``+test=link`` on the RTL, with the bench's lines in run t1-frozen;
+       no run on a 1.0 netlist is on record
      - fixed: 39.8 cycles in ``+test=link`` on the ECO's RTL, and the link
        model finds no error; the old rule fails in nine steps. Release run
        release-1.1: bench and gate-level runs on both netlists pass
@@ -524,5 +525,5 @@ no design review of its own. Both cases fail on the RTL of release 1.0, which ke
      - serious
      - As T1: a later advance sets nothing and holds nothing. Directed case in
        ``+test=link`` after the T1 case.
-     - open: fails in ``+test=link`` (54.8 cycles)
+     - open: fails in ``+test=link`` (54.8 cycles, run t1-frozen)
      - fixed: 39.8 cycles in ``+test=link`` on the ECO's RTL (release-1.1)

@@ -21,3 +21,8 @@ $(ACK_TIMER_SRC)/patched: $(wildcard rtl/*.sv tb/*) model/elara_reference.sv $(A
 	  patch -p1 --no-backup-if-mismatch -d $(ACK_TIMER_SRC) < $$patch || exit 1; \
 	done
 	touch $@
+
+# Review cases T1 and T2 on the frozen RTL with the ECO's bench: must fail
+.PHONY: eco-t1-frozen
+eco-t1-frozen: $(ACK_TIMER_SRC)/patched
+	eco/ack_timer/t1_frozen.sh $(ACK_TIMER_BUILD)/t1_frozen

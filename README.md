@@ -96,7 +96,7 @@ What is open:
 * review findings F3, F4, F7, F8 and F9 of the floorplan and clock change (`doc/design_review.rst`), which the closure did not need and the ECO does not touch.
 * every timing, power and drop figure on a path through an SRAM rests on the kit's typical-only SRAM views, and the SRAMs are empty cells in the GDS.
 * the ECO's third-round plan session prints a setup WNS of -1423.6 ps in its closing summary after its swaps, while its per-corner path list, a fresh session and the ECO's check all read +17.7 ps (ack_timer-5). The cause was not found; only the check's and sign-off's figures are used.
-* release 1.0 keeps cases T1 and T2: both fail in `+test=link` on its RTL, and its hold slack (+3.4 ps) leaves no room for the 4 to 6 ps by which a flat chip timing reads hold inside a block worse.
+* release 1.0 keeps cases T1 and T2: both fail in `+test=link` on its RTL (run t1-frozen, `make eco-t1-frozen`), and its hold slack (+3.4 ps) leaves no room for the 4 to 6 ps by which a flat chip timing reads hold inside a block worse.
 
 RTL freeze and ECOs
 -------------------
@@ -118,6 +118,7 @@ one so far:
 |---|---|
 | `eco/ack_timer/rtl.patch` | the timer's enable in `rtl/elara_tx_framer.sv` |
 | `eco/ack_timer/tb.patch` | the T1 and T2 cases at the end of `+test=link` |
+| `eco/ack_timer/t1_frozen.sh` | the ECO's bench around the frozen RTL (or `RTL_DIR`), `+test=link`: passes only when case T1 fails |
 | `eco/ack_timer/source.mk` | `make eco-source`: the patched copy in `build/eco/ack_timer/src/` |
 | `eco/ack_timer/design.json` | the design file of the patched copy |
 | `eco/ack_timer/flow.mk` | the ECO stage: synthesis by the frozen script, the register proof, the cones, three rounds of repair, fill and GDS |
@@ -173,6 +174,7 @@ Running
 | `make unit-sizes` | cells, flops and area by unit from a hierarchical synthesis |
 | `make picture DB=... PNG=...` | the layout picture of a database (`HIGHLIGHT` picks out cells by name, `WINDOW` crops) |
 | `make feed-points` | the IR feed points under the bump sites, for the sign-off configurations |
+| `make eco-t1-frozen` | the ECO's bench around the frozen RTL in `+test=link` (Verilator, about four minutes, outside CI): passes only when review case T1 fails |
 | `make model`, `make model-old` | the Murphi models (outside CI, about seven minutes), and the old rules of review cases C5 and T1, each of which must fail |
 
 Thread counts are pinned: `THREADS=8` for the stages and `ROUTE_THREADS=14` for detailed
