@@ -10,6 +10,7 @@
     "rtl/elara_packer.sv",
     "rtl/elara_read_return.sv",
     "rtl/elara_reset_sync.sv",
+    "rtl/elara_reset_retime.sv",
     "rtl/elara_ring_core_side.sv",
     "rtl/elara_ring_node.sv",
     "rtl/elara_rx_fifo.sv",

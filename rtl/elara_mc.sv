@@ -205,6 +205,7 @@ module elara_mc
   logic [READ_TAG_BITS-1:0]  tag_release_tag;
   logic                      tag_release_outstanding;
   logic                      tag_release_cancelled;
+  logic [1:0]                tag_release_age;
 
   // write completion and queued cancels
   logic [WRITE_TAG_BITS-1:0] write_src_tag;
@@ -248,8 +249,7 @@ module elara_mc
   logic                      dimm_ack_valid;
   logic [SEQ_BITS-1:0]       dimm_ack;
   logic                      dimm_replay_request;
-  logic                      responses_valid;
-  logic [1:0]                responses;
+  logic                      read_answered;
 
   // credits
   logic                      credit_valid;
@@ -518,6 +518,7 @@ module elara_mc
     .tag_release_tag         (tag_release_tag),
     .tag_release_outstanding (tag_release_outstanding),
     .tag_release_cancelled   (tag_release_cancelled),
+    .tag_release_age         (tag_release_age),
     .tags_busy               (tags_busy)
   );
 
@@ -542,8 +543,8 @@ module elara_mc
     .dimm_ack_valid        (dimm_ack_valid),
     .dimm_ack              (dimm_ack),
     .dimm_replay_request   (dimm_replay_request),
-    .responses_valid       (responses_valid),
-    .responses             (responses),
+    .read_answered         (read_answered),
+    .writes_answered       (done_valid),
     .decision_pending      (decision_pending),
     .init_sent             (init_sent),
     .txq_valid             (txq_valid),
@@ -612,8 +613,6 @@ module elara_mc
     .dimm_ack_valid      (dimm_ack_valid),
     .dimm_ack            (dimm_ack),
     .dimm_replay_request (dimm_replay_request),
-    .responses_valid     (responses_valid),
-    .responses           (responses),
     .credit_valid        (credit_valid),
     .credit_read         (credit_read),
     .credit_write        (credit_write),
@@ -664,6 +663,7 @@ module elara_mc
     .tag_release_tag          (tag_release_tag),
     .tag_release_outstanding  (tag_release_outstanding),
     .tag_release_cancelled    (tag_release_cancelled),
+    .tag_release_age          (tag_release_age),
     .write_src_tag            (write_src_tag),
     .write_src                (write_src),
     .write_release_valid      (write_release_valid),
@@ -683,6 +683,7 @@ module elara_mc
     .fab_wr_done_valid        (fab_wr_done_valid),
     .fab_wr_done_tag          (fab_wr_done_tag),
     .fab_wr_done_src          (fab_wr_done_src),
+    .read_answered            (read_answered),
     .status_unknown_responses (status_unknown_responses),
     .status_read_latency      (status_read_latency),
     .status_error_address     (status_error_address),

@@ -34,6 +34,7 @@ module elara_read_return (
   output logic [6:0]          tag_release_tag,
   input  logic                tag_release_outstanding,
   input  logic                tag_release_cancelled,
+  input  logic [1:0]          tag_release_age,
 
   // write staging
   output logic [5:0]          write_src_tag,
@@ -60,6 +61,9 @@ module elara_read_return (
   output logic                fab_wr_done_valid,
   output logic [5:0]          fab_wr_done_tag,
   output logic [7:0]          fab_wr_done_src,
+
+  // reads released, for the framer's count of commands outstanding
+  output logic                read_answered,
 
   // status and clocking
   output logic [15:0]         status_unknown_responses,
@@ -130,6 +134,8 @@ module elara_read_return (
   logic                  latency_taken;
   logic [15:0]           latency_issue;
   logic [15:0]           latency_now;
+  logic [1:0]            latency_age;
+  logic                  latency_full;
   logic                  cancel_seen;
   logic                  cancel_take;
 
@@ -301,7 +307,12 @@ module elara_read_return (
   end
 
   // status, with the latency subtracted and compared in the two cycles after it is taken
-  assign latency = latency_now - latency_issue;
+  // The tag's age counts the times bit 15 of the cycle count turned over since the pick.
+  // Three or more mean at least 65,537 cycles, and two mean 65,536 or more exactly when
+  // the 16-bit difference is below 32,768.
+  assign latency      = latency_now - latency_issue;
+  assign latency_full = latency_age == 2'd3 || latency_age == 2'd2 && !latency[15];
+  assign read_answered = latency_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -317,9 +328,10 @@ module elara_read_return (
     if (first_beat) begin
       latency_issue <= current_time;
       latency_now   <= cycle_count;
+      latency_age   <= tag_release_age;
     end
     if (latency_taken) begin
-      latency_sample <= latency;
+      latency_sample <= latency_full ? 16'hFFFF : latency;
     end
   end
 

@@ -1,6 +1,7 @@
 // clk_core side of the ring node handshakes, on the ungated clock. It copies CONFIG when
 // the ring's request toggles and acknowledges, and keeps sampling the status into a hold
-// register for the ring side, one sample per round trip.
+// register for the ring side, one sample per round trip. Both resets reach the copy
+// enables only through edge-timed copies, so that every bit of a copy sees the same enable.
 module elara_ring_core_side #(
   parameter int CONFIG_BITS = 25,
   parameter int STATUS_BITS = 137
@@ -42,6 +43,9 @@ module elara_ring_core_side #(
   import elara_pkg::*;
 
   logic ring_reset;
+  logic core_copy_reset;
+  logic ring_copy_reset;
+  logic copy_reset;
   logic config_request_sync;
   logic status_ack_sync;
 
@@ -51,6 +55,21 @@ module elara_ring_core_side #(
     .rst_n (rst_ring_n),
     .rst   (ring_reset)
   );
+
+  // resets for the copy enables
+  elara_reset_retime u_core_copy_reset_sync (
+    .clk    (clk_free),
+    .rst_in (rst),
+    .rst    (core_copy_reset)
+  );
+
+  elara_reset_retime u_ring_copy_reset_sync (
+    .clk    (clk_free),
+    .rst_in (ring_reset),
+    .rst    (ring_copy_reset)
+  );
+
+  assign copy_reset = core_copy_reset || ring_copy_reset;
 
   // CONFIG transfer
   logic        config_copy;
@@ -65,7 +84,7 @@ module elara_ring_core_side #(
     .data_out (config_request_sync)
   );
 
-  assign config_copy = !rst && !ring_reset && config_request_sync != config_ack;
+  assign config_copy = !copy_reset && config_request_sync != config_ack;
   assign config_busy = config_copy;
 
   assign {hold_replay_timeout, hold_ack_interval, hold_gate} = config_hold;
@@ -73,9 +92,11 @@ module elara_ring_core_side #(
   // The acknowledge is held at 0 through a ring reset, and the ring side's request reloads
   // from it, which also settles both toggles at power-up. Through a clk_core reset it
   // follows the request without a copy, so a toggle sent before the reset can never be
-  // taken for the transfer that loads the configuration after it.
+  // taken for the transfer that loads the configuration after it. It is cleared by the
+  // edge-timed reset, in the same cycle as the copy enable is held, so that the clear
+  // cannot look like a new request.
   always_ff @(posedge clk_free) begin
-    if (ring_reset) begin
+    if (ring_copy_reset) begin
       config_ack <= 1'b0;
     end else begin
       config_ack <= config_request_sync;
@@ -98,7 +119,11 @@ module elara_ring_core_side #(
   end
 
   // status transfer
-  logic status_start;
+  // A sample is sent two cycles after it is taken, and only if no reset has come by then. A
+  // clk_core reset that arrives in the setup window of an edge can leave the status sources
+  // half cleared after it, and the edge-timed reset has surely seen it two edges later.
+  logic       status_start;
+  logic [1:0] status_wait;
 
   elara_sync u_status_ack_sync (
     .clk      (clk_free),
@@ -107,12 +132,20 @@ module elara_ring_core_side #(
     .data_out (status_ack_sync)
   );
 
-  assign status_start = !rst && !ring_reset && status_ack_sync == status_request;
+  assign status_start = !copy_reset && status_ack_sync == status_request && status_wait == 2'b00;
 
   always_ff @(posedge clk_free) begin
-    if (ring_reset) begin
+    if (copy_reset) begin
+      status_wait <= 2'b00;
+    end else begin
+      status_wait <= {status_wait[0], status_start};
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (ring_copy_reset) begin
       status_request <= 1'b0;
-    end else if (status_start) begin
+    end else if (status_wait[1] && !copy_reset) begin
       status_request <= ~status_request;
     end
   end

@@ -49,6 +49,8 @@ module elara_ring_node
   localparam int STATUS_BITS = 137;
 
   logic                   core_reset;
+  logic                   ring_copy_reset;
+  logic                   core_copy_reset;
   logic                   config_request;
   logic                   config_ack_sync;
   logic                   config_ack;
@@ -64,6 +66,20 @@ module elara_ring_node
     .clk   (clk_ring),
     .rst_n (rst_core_n),
     .rst   (core_reset)
+  );
+
+  // Both resets reach the enables of config_hold and status_copy, which they do not clear,
+  // only through edge-timed copies, so that every bit sees the same enable.
+  elara_reset_retime u_ring_copy_reset_sync (
+    .clk    (clk_ring),
+    .rst_in (rst_ring),
+    .rst    (ring_copy_reset)
+  );
+
+  elara_reset_retime u_core_copy_reset_sync (
+    .clk    (clk_ring),
+    .rst_in (core_reset),
+    .rst    (core_copy_reset)
   );
 
   // input stage
@@ -229,6 +245,7 @@ module elara_ring_node
   logic config_core_pending;
   logic config_core_sent;
   logic config_idle;
+  logic config_load;
   logic config_start;
 
   elara_sync u_config_ack_sync (
@@ -239,10 +256,14 @@ module elara_ring_node
   );
 
   assign config_idle  = config_request == config_ack_sync;
-  assign config_start = !rst_ring
-                      && !core_reset
+  // config_hold loads on edge-timed resets alone. The transfer itself also waits for the
+  // clk_core reset at once, so that no toggle sent during that reset can reach clk_core
+  // after it; a load without a transfer is reloaded before the next one.
+  assign config_load  = !ring_copy_reset
+                      && !core_copy_reset
                       && config_idle
                       && (config_write || config_write_pending || config_core_pending && !config_core_sent);
+  assign config_start = config_load && !core_reset;
 
   always_ff @(posedge clk_ring) begin
     if (rst_ring || config_start) begin
@@ -281,7 +302,7 @@ module elara_ring_node
   end
 
   always_ff @(posedge clk_ring) begin
-    if (config_start) begin
+    if (config_load) begin
       config_hold <= config_write ? {config_write_value[31:8], config_write_value[0]}
                                   : {config_value[31:8], config_value[0]};
     end
@@ -295,8 +316,10 @@ module elara_ring_node
     .data_out (status_request_sync)
   );
 
+  // The acknowledge is cleared by the edge-timed reset, in the same cycle as the copy
+  // enable is held, so that the clear cannot look like a new request.
   always_ff @(posedge clk_ring) begin
-    if (rst_ring) begin
+    if (ring_copy_reset) begin
       status_ack <= 1'b0;
     end else begin
       status_ack <= status_request_sync;
@@ -306,7 +329,7 @@ module elara_ring_node
   // The copy has no reset, so a read just after a ring reset returns the last status
   // sampled rather than zeros.
   always_ff @(posedge clk_ring) begin
-    if (!rst_ring && status_request_sync != status_ack) begin
+    if (!ring_copy_reset && status_request_sync != status_ack) begin
       status_copy <= status_hold;
     end
   end

@@ -25,8 +25,6 @@ module elara_rx_parser (
   output logic                dimm_ack_valid,
   output logic [7:0]          dimm_ack,
   output logic                dimm_replay_request,
-  output logic                responses_valid,
-  output logic [1:0]          responses,
 
   // credits
   output logic                credit_valid,
@@ -77,6 +75,7 @@ module elara_rx_parser (
   // CRC registers
   logic [255:0] crc_data;
   logic [31:0]  crc_chain;
+  logic [31:0]  crc_chain_before;
   logic [31:0]  crc_fresh;
   logic [31:0]  chain_out;
   logic [31:0]  fresh_out;
@@ -153,7 +152,9 @@ module elara_rx_parser (
 
   // CRC, with the field of a control flit's second half counted as zero. The chain
   // register is preset after every control flit whatever its fate, which leaves it right
-  // for the flit after a replay too, because a replay resumes behind a control flit.
+  // for the flit after a replay too, because a replay resumes behind a control flit. An
+  // acknowledge-only flit is the exception: it may sit inside a run and is not part of the
+  // run's CRC, so the chain goes back to where it stood before the flit's first half.
   assign crc_data = (p0_control && !p0_first) ? p0_data & ~CRC_FIELD : p0_data;
   assign fresh_in = p0_first ? elara_pkg::CRC_PRESET : crc_fresh;
 
@@ -169,7 +170,18 @@ module elara_rx_parser (
     if (rst) begin
       crc_chain <= elara_pkg::CRC_PRESET;
     end else if (p0_valid) begin
-      crc_chain <= (p0_control && !p0_first) ? elara_pkg::CRC_PRESET : chain_out;
+      if (p0_control && !p0_first) begin
+        crc_chain <= p0_data[176 + elara_pkg::TR_KIND_LSB +: 2] == elara_pkg::KIND_ACK ? crc_chain_before
+                                                                                       : elara_pkg::CRC_PRESET;
+      end else begin
+        crc_chain <= chain_out;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p0_valid && p0_control && p0_first) begin
+      crc_chain_before <= crc_chain;
     end
   end
 
@@ -330,7 +342,6 @@ module elara_rx_parser (
       release_valid   <= 1'b0;
       done_valid      <= 3'b000;
       dimm_ack_valid  <= 1'b0;
-      responses_valid <= 1'b0;
       rx_ack_update   <= 1'b0;
     end else begin
       credit_valid    <= take_normal;
@@ -338,7 +349,6 @@ module elara_rx_parser (
       release_valid   <= take_normal && accepted_run != 2'd0;
       done_valid      <= take_normal ? slot_done : 3'b000;
       dimm_ack_valid  <= take_normal || take_replay || take_ack_only;
-      responses_valid <= take_normal;
       // an accepted replay counts as an advance, so the sender hears our acknowledgement again
       rx_ack_update   <= take_normal || take_replay || link_error;
     end
@@ -350,7 +360,6 @@ module elara_rx_parser (
       credit_write    <= field_write_credits;
       announce_buffer <= !fill_buffer;
       release_buffer  <= fill_buffer;
-      responses       <= 2'(slot_read[0] + slot_read[1] + slot_read[2] + slot_done[0] + slot_done[1] + slot_done[2]);
       for (int i = 0; i < 3; i++) begin
         done_tag[i] <= slot_tag[i][5:0];
       end

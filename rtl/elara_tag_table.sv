@@ -4,7 +4,9 @@
 // the outstanding, speculative and cancelled bits of the tag are flops set at the same
 // edge. A cancel that missed the queue marks a speculative read that is outstanding or
 // being written in that cycle. A response release reads and clears the bits of its tag in
-// one cycle and wins over a cancel of the same tag in that cycle.
+// one cycle and wins over a cancel of the same tag in that cycle. Each tag also counts, up
+// to three, the turnovers of bit 15 of the cycle count since its pick, so that a round trip
+// longer than the 16-bit issue time can tell is still seen as one.
 module elara_tag_table
   import elara_pkg::*;
 (
@@ -33,6 +35,7 @@ module elara_tag_table
   input  logic [READ_TAG_BITS-1:0] tag_release_tag,
   output logic                     tag_release_outstanding,
   output logic                     tag_release_cancelled,
+  output logic [1:0]               tag_release_age,
 
   output logic                     tags_busy
 );
@@ -48,6 +51,10 @@ module elara_tag_table
   logic         mark_released;
   logic         mark;
   logic [5:0]   lookup_row_unused;
+  logic [127:0] age_low;
+  logic [127:0] age_high;
+  logic         turnover;
+  logic [1:0]   issue_age;
 
   // table row
   // The row is written one cycle after the pick, so the pick cycle is one less.
@@ -79,6 +86,29 @@ module elara_tag_table
   // release
   assign tag_release_outstanding = outstanding[tag_release_tag];
   assign tag_release_cancelled   = cancelled[tag_release_tag];
+  assign tag_release_age         = {age_high[tag_release_tag], age_low[tag_release_tag]};
+
+  // turnover ages
+  // Bit 15 turns over at the edge that ends a cycle with the low bits all ones. The pick
+  // was a cycle before the issue, so an issue with the low bits at zero has seen one.
+  assign turnover  = cycle_count[14:0] == 15'h7FFF;
+  assign issue_age = (cycle_count[14:0] == 15'd0 || turnover) ? 2'd1 : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      age_low  <= '0;
+      age_high <= '0;
+    end else begin
+      if (turnover) begin
+        age_low  <= ~age_low | age_high;
+        age_high <= age_high | age_low;
+      end
+      if (issue_valid) begin
+        age_low[issue_tag]  <= issue_age[0];
+        age_high[issue_tag] <= issue_age[1];
+      end
+    end
+  end
 
   // tag state
   always_ff @(posedge clk) begin
@@ -103,7 +133,7 @@ module elara_tag_table
   end
 
   // Lookups, releases, issues and cancels are each announced a cycle ahead by their
-  // source, so the table holds no work of its own.
-  assign tags_busy = 1'b0;
+  // source. The table's own work is the turnover, which wakes the region a cycle ahead.
+  assign tags_busy = cycle_count[14:0] == 15'h7FFE;
 
 endmodule

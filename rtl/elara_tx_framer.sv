@@ -29,8 +29,8 @@ module elara_tx_framer (
   input  logic         dimm_ack_valid,
   input  logic [7:0]   dimm_ack,
   input  logic         dimm_replay_request,
-  input  logic         responses_valid,
-  input  logic [1:0]   responses,
+  input  logic         read_answered,
+  input  logic [2:0]   writes_answered,
   input  logic         decision_pending,
 
   // configuration
@@ -186,6 +186,7 @@ module elara_tx_framer (
   logic [255:0] gen_data;
   logic [7:0]   gen_sequence_field;
   logic [1:0]   slot_commands;
+  logic [2:0]   answers;
   logic         sram_write;
   logic [7:0]   sram_address;
   logic         awake;
@@ -230,18 +231,19 @@ module elara_tx_framer (
   assign entries_for_control = unacked + 8'(pack_start) <= 8'd123;
   assign pack_can_go         = link_up && !replay_pending && !replaying
                             && (run_upcoming != 2'd0 || entries_for_control);
-  assign idle_fill           = (outstanding != 9'd0 || unacked != 8'd0) && !pack_start_next && room_for_two;
+  assign idle_fill           = (outstanding != 9'd0 || unacked != 8'd0) && !(pack_start_next && pack_can_go) && room_for_two;
   assign ack_due_upcoming    = ack_due && !(pack_take && pack_control && !pack_first);
   assign ack_deadline        = ack_due_upcoming && ack_timer >= ack_limit && !((pack_valid || pack_busy) && pack_can_go);
   assign start_init          = !link_up && init_due && room_for_flit;
   assign start_replay_flit   = link_up && replay_pending && room_for_flit;
   assign start_read          = replay_reading && read_upcoming != next_sequence && room_for_flit;
   assign end_replay          = replay_reading && read_upcoming == next_sequence;
-  assign start_ack_only      = link_up && !replay_pending && !replaying && run_upcoming == 2'd0 && !close_upcoming
-                            && room_for_flit && (ack_deadline || idle_fill);
+  assign start_ack_only      = link_up && !replay_pending && room_for_flit
+                            && (replaying ? ack_deadline
+                                          : run_upcoming == 2'd0 && !close_upcoming && (ack_deadline || idle_fill));
   assign pack_next           = pack_can_go && room_for_flit;
   assign choose_init         = boundary && start_init;
-  assign choose_ack_only     = boundary && !start_replay_flit && !start_read && start_ack_only;
+  assign choose_ack_only     = boundary && !start_replay_flit && start_ack_only;
 
   // unsequenced flit contents
   always_comb begin
@@ -288,11 +290,12 @@ module elara_tx_framer (
       end else if (start_replay_flit) begin
         gen_slot <= 1'b1;
         gen_kind <= elara_pkg::KIND_REPLAY;
-      end else if (start_read) begin
-        read_slot <= 1'b1;
       end else if (start_ack_only) begin
+        // during a replay an owed acknowledgement goes ahead of the re-sent flits
         gen_slot <= 1'b1;
         gen_kind <= elara_pkg::KIND_ACK;
+      end else if (start_read) begin
+        read_slot <= 1'b1;
       end else begin
         // The packer is offered the cycle only while every region it needs is clocked,
         // so a half it hands over is never missed by a sleeping framer.
@@ -342,6 +345,9 @@ module elara_tx_framer (
     end
   end
 
+  // reads released and writes done, as the read return and the parser report them
+  assign answers = 3'(read_answered) + 3'(writes_answered[0]) + 3'(writes_answered[1]) + 3'(writes_answered[2]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       next_sequence <= 8'd0;
@@ -362,10 +368,10 @@ module elara_tx_framer (
       unacked <= (ack_accept ? ack_remaining[7:0] : unacked) + 8'(pack_start);
       run_remaining <= run_upcoming;
       close_pending <= close_upcoming;
-      if (responses_valid && outstanding + 9'(slot_commands) < 9'(responses)) begin
+      if (outstanding + 9'(slot_commands) < 9'(answers)) begin
         outstanding <= 9'd0;
       end else begin
-        outstanding <= outstanding + 9'(slot_commands) - (responses_valid ? 9'(responses) : 9'd0);
+        outstanding <= outstanding + 9'(slot_commands) - 9'(answers);
       end
     end
   end
@@ -422,6 +428,8 @@ module elara_tx_framer (
 
   // Initialization and acknowledgement timers. A replay request of our receiver keeps
   // re-arming the acknowledgement, so it is repeated every ACK_INTERVAL while it is set.
+  // The timer runs from the first advance or request that owes a control flit, and no
+  // later one holds it, so that the flit leaves within ACK_INTERVAL of the first.
   assign ack_limit = config_ack_interval > 8'd8 ? config_ack_interval - 8'd8 : 8'd0;
 
   always_ff @(posedge clk) begin
@@ -452,7 +460,7 @@ module elara_tx_framer (
       if (pack_take && pack_control && !pack_first || choose_ack_only) begin
         ack_due   <= 1'b0;
         ack_timer <= 8'd0;
-      end else if ((rx_ack_update || rx_replay_request) && link_up) begin
+      end else if ((rx_ack_update || rx_replay_request) && !ack_due && link_up) begin
         ack_due <= 1'b1;
       end else if (ack_due && ack_timer != 8'hFF) begin
         ack_timer <= ack_timer + 8'd1;
@@ -622,7 +630,7 @@ module elara_tx_framer (
   assign status_replays   = replays;
   assign txframe_busy     = !link_up || pack_valid || gen_slot || read_slot || a_valid || b_valid
                          || replay_pending || replaying || holdoff != '0 || ack_due || unacked != 8'd0
-                         || outstanding != 9'd0 || decision_pending || responses_valid || dimm_ack_valid || ack_check_valid
+                         || outstanding != 9'd0 || decision_pending || answers != 3'd0 || dimm_ack_valid || ack_check_valid
                          || rx_ack_update;
 
 endmodule
