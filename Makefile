@@ -210,8 +210,7 @@ gate-enables:
 	done; done; exit $$status
 
 # Hand-off views
-# Built from the final database in VIEWS_BUILD (the ECO's with
-# VIEWS_BUILD=build/eco/ack_timer) into VIEWS_DIR, and each read back by the
+# Built from the final database in VIEWS_BUILD into VIEWS_DIR, and each read back by the
 # tool that consumes it: a view that can't be read fails the target. The
 # Liberty models are written one corner a session, because a session with
 # several corners gives the fast model the slow clock-to-output. The timing
@@ -334,54 +333,45 @@ unit-sizes:
 cell-report:
 	DB=$(DB) $(OPENROAD_RUN) scripts/cell_report.tcl
 
-# ECO ack_timer on the release 1.0 database: the patched sources, the ECO
-# stages and their checks. Included ahead of the sign-off targets, which name
-# its files.
-include eco/ack_timer/source.mk
-include eco/ack_timer/flow.mk
-
-# Whole sign-off from a clean checkout: release 1.0 and the ECO ack_timer,
-# each to GDS, the signoff command with the release bars on each
-# configuration, the ECO's own timing check and register proof, and the
-# project's own checks on each final database. Every
-# step runs, and a target fails if any of its steps failed. The release bars
-# are the default; SIGNOFF_FLAGS=--record renews runs/signoff.csv instead,
-# which a release run cannot do. The two halves share only the 1.0 database,
-# so make -j2 runs them side by side. In make signoff, the 1.0 half waits for
-# the ECO's GDS (an order-only prerequisite), because the ECO's detailed
-# routing peaks at 34 GB, and a sign-off run beside it could take the
-# machine past its 48 GB (sign-off's own peak was not measured);
-# signoff-1.0 alone builds only 1.0.
+# Whole sign-off from a clean checkout: the flow to GDS, the signoff command with
+# the release bars, and the project's own checks on the final database. Every step
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv instead, which a release run cannot do.
 SIGNOFF_FLAGS ?= --release
-.PHONY: signoff signoff-1.0 signoff-ack_timer project-checks
-signoff: signoff-1.0 signoff-ack_timer
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-1.0: | $(ACK_TIMER_BUILD)/final.gds
-endif
-
-signoff-1.0: gds
+.PHONY: signoff project-checks
+signoff: gds
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) project-checks CHECK_DIR=$(FLOW_BUILD) CHECK_RTL=rtl CHECK_RESET_OUT=build/reset_sim || failed="$$failed project-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.0: failed:$$failed"; exit 1; fi
-
-signoff-ack_timer: $(ACK_TIMER_BUILD)/final.gds eco-source
-	@failed=""; \
-	$(SIGNOFF) run signoff/$(DESIGN)_ack_timer.toml --out build/signoff/$(DESIGN)_ack_timer $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) eco-check || failed="$$failed eco-check"; \
-	$(MAKE) eco-registers || failed="$$failed eco-registers"; \
-	$(MAKE) project-checks CHECK_DIR=$(ACK_TIMER_BUILD) CHECK_RTL=$(ACK_TIMER_SRC)/rtl CHECK_RESET_OUT=$(ACK_TIMER_BUILD)/reset_sim \
-	  || failed="$$failed project-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff-ack_timer: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # The project's own checks of one final database (CHECK_DIR holds final.odb
-# and final.v), with the four-state reset simulation of its RTL
+# and final.v), with the four-state reset simulation and the reset enable
+# check of its RTL
 project-checks:
 	@failed=""; \
 	$(MAKE) clock-report CLOCK_DB=$(CHECK_DIR)/final.odb CLOCK_OUT=$(CHECK_DIR) || failed="$$failed clock-report"; \
 	$(MAKE) gate-enables GATE_OUT=$(CHECK_DIR) || failed="$$failed gate-enables"; \
 	$(MAKE) scan-sim SCAN_DB=$(CHECK_DIR)/final.odb || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim RESET_SIM_RTL=$(CHECK_RTL) RESET_SIM_OUT=$(CHECK_RESET_OUT) || failed="$$failed reset-sim"; \
+	$(MAKE) reset-enables RTL_DIR=$(CHECK_RTL) || failed="$$failed reset-enables"; \
 	$(MAKE) cell-report DB=$(CHECK_DIR)/final.odb || failed="$$failed cell-report"; \
 	$(MAKE) floorplan-check FLOORPLAN_DB=$(CHECK_DIR)/final.odb FLOORPLAN_PENDING= || failed="$$failed floorplan-check"; \
 	if [ -n "$$failed" ]; then echo "project checks of $(CHECK_DIR): failed:$$failed"; exit 1; fi
+
+# Load enables that depend on an asynchronously asserted reset
+include scripts/reset_enables.mk
+
+# An earlier release, rebuilt and signed off from its own commit in
+# build/releases/RELEASE (hours; outside CI): make release RELEASE=1.0
+RELEASE_COMMIT_1.0 := 775cb5c
+RELEASE_COMMIT_1.1 := 89c4708
+RELEASE_MAKE_1.0   := signoff
+RELEASE_MAKE_1.1   := -j2 signoff
+.PHONY: release
+release:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: RELEASE must be 1.0 or 1.1"; exit 1; }
+	rm -rf build/releases/$(RELEASE)
+	mkdir -p build/releases/$(RELEASE)
+	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C build/releases/$(RELEASE)
+	$(MAKE) -C build/releases/$(RELEASE) $(RELEASE_MAKE_$(RELEASE))

@@ -266,7 +266,9 @@ status registers                           ``clk_core`` to             the same 
 FIFO restart and hold levels, reset        both ways                   two-stage synchronizers
 status
 reset inputs                               pin to own clock            asserted asynchronously, released through a two-stage
-                                                                       reset synchronizer
+                                                                       reset synchronizer. The load enables of the ``CONFIG``
+                                                                       and status copies see the reset two stages later in
+                                                                       their own clock, on assertion too.
 =========================================  ==========================  ==========================================================
 
 Sign-off's crossing check in signoff-3 found 12,900 crossings and matched every one in
@@ -337,9 +339,10 @@ Chains      Clock            Flops in each chain
 15          ``clk_ring``     326
 ==========  ===============  ========================
 
-That is 17,239 scan flops, and the longest chains (3 to 11) take 1,191 shift cycles. No
-result of the scan shift simulation (``make scan-sim``) on route-3's final netlist is
-recorded. The last recorded pass is on route-2's netlist, through all 16 chains.
+That is 17,239 scan flops, and the longest chains (3 to 11) take 1,191 shift cycles. The
+scan shift simulation (``make scan-sim``) passed through all 16 chains on route-3's final
+netlist after eco-3, the database of signoff-4 (``SCAN SHIFT PASS: 16 chains, 17239
+stages``).
 
 In ``shift`` all four clocks run at 100 MHz and ``scan_en`` is 1, which also opens every
 regional clock gate through its test pin. The tester changes ``scan_en`` between the last

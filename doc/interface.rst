@@ -14,7 +14,8 @@ A *line* is 64 bytes. A *flit* is 512 bits, sent as two *halves* of 256 bits in
 consecutive cycles, half 0 (flit bits 255 to 0) first. A *control flit* carries commands
 or responses in three *slots* and a *trailer*. A *data flit* carries one line and nothing
 else. A control flit announces a *run* of 0 to 3 data flits that follow it. A cycle is one
-period of the clock named for the port.
+period of the clock named for the port. A value is in cycle ``n`` when the rising edge that
+ends cycle ``n`` samples it.
 
 Parameters
 ----------
@@ -304,9 +305,11 @@ initialization (2)            link start after a ``clk_core`` reset, see `Initia
 acknowledge-only (3)          carries an acknowledgement and replay request alone
 ============================  =================================================================
 
-Acknowledge-only flits are sent only between runs. A replay flit is sent at the next flit
-boundary, also inside a run, and after a ``clk_core`` reset an initialization flit can
-follow a run that the reset cut short.
+Acknowledge-only flits are sent only between runs, except that an acknowledge-only flit
+that rule 4 of `Sending`_ owes during a replay is sent at the next flit boundary, also
+inside a re-sent run. A replay flit is sent at the next flit boundary, also inside a run,
+and after a ``clk_core`` reset an initialization flit can follow a run that the reset cut
+short.
 
 CRC
 ~~~
@@ -333,7 +336,8 @@ Sending
 
 1. A sender closes every run at once: the flit after a run's last data flit is a normal
    control flit, empty if nothing else is ready. It may be delayed, but no other flit
-   comes between.
+   comes between except a replay flit and an acknowledge-only flit owed during a replay
+   (see `Flit kinds`_).
 2. The sender keeps at most ``REPLAY_FLITS`` (128) sequenced flits unacknowledged. The
    host starts a normal control flit only when at least five entries of its replay buffer
    are free (the flit, up to three data flits, and the control flit that closes them).
@@ -345,10 +349,18 @@ Sending
    flit counts as an advance of the acknowledgement. A re-sent control flit does not count
    as a control flit sent here, because a receiver that already has it drops it with its
    acknowledgement. While its replay request is set, a side sends a control flit carrying
-   it at least every ``ACK_INTERVAL`` cycles, until it accepts a replay flit.
+   it at least every ``ACK_INTERVAL`` cycles, until it accepts a replay flit. At the host
+   ``ACK_INTERVAL`` is counted in ``clk_core`` cycles from the acceptance check of the flit
+   that advanced the acknowledgement or set the replay request to the cycle in which the
+   first half of the control flit enters the TX FIFO. At the pins the parts of the loop in
+   `Replay`_ come on top, up to 12 cycles before the acceptance check and 20 after the TX
+   FIFO.
 5. While the link is up and the side has anything outstanding (the host: a read or write
    sent and not answered, or a sequenced flit not acknowledged), a side that has no other
-   flit ready sends an acknowledge-only flit rather than leave the bus idle. A side with
+   flit ready sends an acknowledge-only flit rather than leave the bus idle. A read counts
+   as answered when it is released (see `Responses`_), so a read data slot for a tag that
+   is not outstanding answers nothing, and a normal control flit that rule 2 holds back is
+   not ready. At the pins the bus is then idle for fewer than 8 cycles in a row. A side with
    nothing outstanding and no acknowledgement or replay request to send under rule 4 sends
    nothing.
 
@@ -375,10 +387,11 @@ acknowledgement is 255.
    does not belong to the direction. On a link error the receiver drops the data flits
    it holds (slots of accepted control flits that wait for their data are kept), counts
    the error, sets its replay request, and discards everything except unsequenced flits.
+   A discarding receiver counts no further link error.
 5. A replay flit with sequence field ``S`` is accepted when ``E - S`` (modulo 256) is 0 to
    128. The receiver then counts the re-sent flits from ``S``, drops those numbered before
-   ``E``, and resumes at ``E`` in the state it had just after accepting flit ``E - 1``,
-   dropping the data flits it holds.
+   ``E`` without checking their CRC, and resumes at ``E`` in the state it had just after
+   accepting flit ``E - 1``, dropping the data flits it holds.
    A discarding receiver leaves that state and clears its replay request. A replay flit
    outside that window is ignored.
 6. An acknowledgement ``A`` frees the sender's entries up to and including ``A`` when
@@ -389,14 +402,23 @@ Replay
 
 The sender starts a replay when it accepts a replay request (outside ``REPLAY_HOLDOFF``
 cycles after its last replay ended), or when sequenced flits have stayed unacknowledged
-for ``REPLAY_TIMEOUT`` cycles with no advance of the acknowledgement. At the next flit
-boundary it sends a replay flit whose sequence field is one past the last acknowledged
-flit, then every unacknowledged flit again, in order, and then goes on with new flits. A
-run cut short by the replay is completed after it, so new flits continue the sequence
-where it stood. A replay re-sends every flit from its first number to the last flit sent
-before it started, even when acknowledgements free some of them during the replay, and no
-new flit is written to the replay buffer until it ends. A replay is sent even when no flit
-is unacknowledged, so that a discarding receiver can leave that state.
+for ``REPLAY_TIMEOUT`` cycles since the later of the last advance of the acknowledgement
+and the end of the last replay. At the next flit boundary it sends a replay flit whose
+sequence field is one past the last acknowledged flit, then every unacknowledged flit
+again, in order, and then goes on with new flits. A run cut short by the replay is
+completed after it, so new flits continue the sequence where it stood. A replay re-sends
+every flit from its first number to the last flit sent before it started, even when
+acknowledgements free some of them during the replay, and no new flit is written to the
+replay buffer until it ends. A replay is sent even when no flit is unacknowledged, so that
+a discarding receiver can leave that state.
+
+At the host a time-out shows at the TX FIFO as follows. The replay flit's first half enters
+it ``REPLAY_TIMEOUT`` + 7 ``clk_core`` cycles after the acceptance check of the control
+flit that last advanced the acknowledgement, ``REPLAY_TIMEOUT`` + 4 cycles after the last
+replay ended, or ``REPLAY_TIMEOUT`` + 3 cycles after the first half of the oldest
+unacknowledged flit entered it, whichever is latest, or one cycle after that when another
+flit is just starting. At the pins the parts of the loop below come on top, as for
+``ACK_INTERVAL``.
 
 Re-sent data flits are sent verbatim. A re-sent normal control flit carries the sender's
 acknowledgement and replay request as they stand when it is sent again, not those of its
@@ -496,11 +518,13 @@ picks at most one queued command, the oldest among those that are *eligible*:
 The picked command is written into the next slot of the control flit under construction.
 A write's slot takes its mask and metadata from the staging memory, and its data flit
 follows in the run. Both mask and metadata rows of a write are read ahead of the pick, as
-soon as its beats are staged and no older queued command has its line, and a write is
-eligible only once that read has started. A control flit is handed to framing when its
-three slots are full, or when the transmit path is free and no command was picked in the
-cycle, or when a run must be closed, and only once the staging reads of its write slots
-have returned. Picks and staging reads stall while framing cannot take half-flits
+soon as its beats are staged, no older queued command has its line and one of the two
+fetch buffers is free, the oldest such write first. A buffer is freed when its write is
+picked, so a read can leave ahead of an older staged write that waits for a buffer. A
+write is eligible only once its read has started. A control flit is handed to framing when
+its three slots are full, or when the transmit path is free and no command was picked in
+the cycle, or when a run must be closed, and only once the staging reads of its write
+slots have returned. Picks and staging reads stall while framing cannot take half-flits
 (during a replay, an unsequenced flit or a full TX FIFO), and an output queue of three
 half-flits in the packer holds what is already in flight.
 
@@ -539,9 +563,11 @@ A read data slot is released when the normal control flit that covers its data f
 accepted. The tag table gives its requester. If the tag is marked cancelled the data is
 dropped and one cancelled beat goes out. A read data slot for a tag that is not outstanding
 is dropped and counted in ``STATUS``. A write done slot is released when its own control
-flit is accepted, and its completion goes out with the requester of the write. When
-several responses are ready, read data beats go first, then cancelled beats of framed
-reads, then cancelled beats of queued reads, and write completions use their own port.
+flit is accepted, and its completion goes out with the requester of the write. The host
+passes every write done to the fabric as a completion, so the DIMM must never send a write
+done for a write that is not outstanding. When several responses are ready, read data beats
+go first, then cancelled beats of framed reads, then cancelled beats of queued reads, and
+write completions use their own port.
 
 Latency bounds
 ~~~~~~~~~~~~~~
@@ -560,6 +586,11 @@ own counts as contention for at most one cycle, and the first bound holds with i
   and share the one return port, two beats each, so they contend with each other: the
   bound applies to the first read of each run, and the read in position ``k`` of a run
   (``k`` = 0, 1, 2) may take ``2k`` cycles more.
+
+At the pins, with the clocks at 1.25 ns, these are 14 cycles from the ``clk_core`` edge
+that accepts the command to the ``clk_txphy`` edge that samples half 0 on ``phy_tx``, and
+12 cycles (plus ``2k``) from the ``clk_rxphy`` edge that samples half 0 of the covering
+control flit to the ``clk_core`` edge that samples beat 0 on ``fab_rd``.
 
 Resets
 ------
@@ -604,9 +635,11 @@ transfer while the logic behind it is in reset.
 ``rst_ring_n`` alone
   The ring node is reset. ``ring_out_valid`` is 0 and incoming packets are dropped until
   the reset ends. The ring-side registers return to their reset values, but the
-  ``clk_core`` copy of the configuration is kept and traffic goes on. Each handshake reloads
-  its request toggle from its synchronized acknowledge, and the handshake's hold register is
-  not reset, so a ring reset never starts a transfer while the ``clk_core`` copy is loaded.
+  ``clk_core`` copy of the configuration is kept and traffic goes on. A ring reset during a
+  transfer leaves the ``clk_core`` copy at the old value or the new one. Each handshake
+  reloads its request toggle from its synchronized acknowledge, and the handshake's hold
+  register is not reset, so a ring reset never starts a transfer while the ``clk_core`` copy
+  is loaded.
   Software must write the configuration again to make the ring-side values match. A
   transfer owed to a ``clk_core`` reset is kept through a ring reset and made once both
   resets have ended.
@@ -691,7 +724,7 @@ Register map
 Index  Name               Access  Fields (reset value)
 =====  =================  ======  ==================================================================
 0      ``CONFIG``         rw      bit 0 ``gate``: regional clock gating on (1);
-                                  bits 15 to 8 ``ack_interval`` (32; 0 acts as 1);
+                                  bits 15 to 8 ``ack_interval`` (32; below 8 acts as 8);
                                   bits 31 to 16 ``replay_timeout`` (512; below 64 acts as 64;
                                   it should exceed ``ack_interval`` plus the round trip, or
                                   every quiet period ends in a replay)
@@ -703,16 +736,18 @@ Index  Name               Access  Fields (reset value)
 3      ``LINK_ERRORS``    ro      bits 15 to 0 link errors counted by the receiver;
                                   bits 31 to 16 replays started by the sender
 4      ``READ_LATENCY``   ro      bits 15 to 0 longest read round trip, in ``clk_core``
-                                  cycles from pick to release
+                                  cycles from pick to release (reads cancelled after their
+                                  pick count too), saturates at 65,535
 5      ``ERROR_ADDRESS``  ro      bits 31 to 0 line address bits 31 to 0 of the last read
-                                  answered with DIMM error status
-6      ``ERROR_COUNT``    ro      bits 1 to 0 line address bits 33 to 32 of that read;
+                                  answered with DIMM error status (0)
+6      ``ERROR_COUNT``    ro      bits 1 to 0 line address bits 33 to 32 of that read (0);
                                   bits 31 to 16 count of reads answered with error status
 7      ``ID``             ro      0x454C4D43
 8      ``SCRATCH``        rw      32 bits (0), ring side only
 =====  =================  ======  ==================================================================
 
-Counters saturate at their largest value and clear on a ``clk_core`` reset.
+Counters saturate at their largest value. They and the error address clear on a
+``clk_core`` reset. Bits without a field read as 0, and writes to them are ignored.
 
 Crossing to ``clk_core``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -722,14 +757,18 @@ register, toggles its request, and the ``clk_core`` side copies the hold registe
 sees the toggle and toggles its acknowledge back. A write made while a transfer is in
 progress is sent when that transfer completes. A value written to ``CONFIG`` while no
 transfer is in progress takes effect in ``clk_core`` within 3 ``clk_ring`` cycles and 4
-``clk_core`` cycles. After every
-``clk_core`` reset the ring side transfers ``CONFIG`` again, whatever was written before, and
-the fabric ready outputs stay 0 until that transfer is complete. So the ``clk_core`` copy
-after a reset never depends on the number of earlier writes.
+``clk_core`` cycles. A change of ``gate`` reaches ``fab_cmd_ready`` and ``fab_wdat_ready``
+at most 2 ``clk_core`` cycles after it takes effect. After every ``clk_core`` reset the ring
+side transfers ``CONFIG`` again, whatever was written before, and the fabric ready outputs
+stay 0 until that transfer is complete. So the ``clk_core`` copy after a reset never
+depends on the number of earlier writes.
 
 The status registers (indexes 1 to 6) are copied back the same way in a continuous loop.
 A read returns a copy at most 8 ``clk_ring`` cycles old. While ``clk_core`` is in reset the
-ring side keeps its last copy.
+ring side keeps its last copy. The first copy arrives within 9 ``clk_ring`` cycles after
+both ``clk_core`` and ``clk_ring`` are out of reset. Until then a read returns the last
+copy, or an undefined value after power-up. A reset of either domain during a transfer
+leaves the copy at its old value or its new one.
 
 Where requests meet
 -------------------
@@ -763,7 +802,8 @@ cycle
 cancel applied as its read is picked,    the read is dropped and the other command is picked
 with another command eligible
 write picked just before a run ends      the closing control flit waits for its staging
-                                         read; nothing else is sent in between
+                                         read; nothing else is sent in between, except as
+                                         rule 1 of Sending allows
 framing stalls with a staging read in    the half-flit waits in the packer's output queue
 flight                                   and is sent first
 =======================================  ====================================================
