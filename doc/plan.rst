@@ -41,7 +41,8 @@ east, and each region has its own clock gate.
      - Picks one command per cycle (eligibility, oldest-first pick, cancel mask, credit
        update), writes it into the next slot of the control flit under construction and
        starts the staging reads that its slot and data flit need. Holds the read tag table
-       and the outstanding and cancelled bits of all 128 read tags.
+       and the outstanding and cancelled bits of all 128 read tags, with a two-bit age of
+       each that lets ``READ_LATENCY`` saturate.
    * - txframe
      - ``u_txframe``, ``u_txfifo``
      - Assigns sequence numbers, computes CRC-32, inserts acknowledgements and replay
@@ -315,7 +316,14 @@ is in reset all four regional gates are held open and the enable flops reset to 
 that sleeping regions see the reset. A reset on either side of an asynchronous FIFO holds
 both pointers in reset until both sides are out of it, and the ``clk_txphy`` side first
 finishes a flit it has started. The FIFO storage and the hold register of each ring
-handshake are not reset.
+handshake are not reset. The copies that a handshake loads (the ``clk_core`` copy of
+``CONFIG``, the status hold register, ``config_hold`` and the ring side's status copy) must
+keep their value through a reset of the other domain, so their load enables see each reset
+only through ``elara_reset_retime``, two plain stages in the loading clock. A reset that
+asserts close to an edge then reaches every bit of a copy in the same cycle. ``make
+reset-enables`` lists every register whose load enable an asynchronously asserted reset
+can reach without clearing it, and fails on one that is not in
+``signoff/reset_enables.txt`` with its reason.
 
 Clock trunk and regional gates
 ------------------------------

@@ -721,9 +721,8 @@ ruleset s: side_t do
     if tx[s].runleft = 0 then tx[s].close := true; endif;
   end;
 
-  -- Between runs, or at any flit boundary of a replay, also inside a re-sent run
   rule "send acknowledge-only flit"
-    linkup(s) & (tx[s].replaying | tx[s].runleft = 0 & !tx[s].close) & space(s) > 0
+    linkup(s) & !tx[s].replaying & tx[s].runleft = 0 & !tx[s].close & space(s) > 0
     & (tx[s].ackdue | rx[s].replay & !requestinflight(s))
   ==>
   var f: flit_t;
@@ -957,10 +956,6 @@ cover "initialization flit reaches a discarding DIMM"
 
 cover "replay flit reaches the host inside a run"
   NCMD < 2 | host.up & rx[HOST].mode = INRUN & chan[DIMM].count > 0 & chan[DIMM].flit[0].kind = REPLAY;
-
-cover "host sends an acknowledge-only flit during a replay"
-  host.up & tx[HOST].replaying
-  & exists i: 0..CHAN-1 do i < chan[HOST].count & chan[HOST].flit[i].kind = ACKONLY endexists;
 
 cover "host drops re-sent flits that it already has"
   host.up & rx[HOST].skip > 0;
