@@ -238,9 +238,12 @@ module elara_tx_framer (
   assign start_replay_flit   = link_up && replay_pending && room_for_flit;
   assign start_read          = replay_reading && read_upcoming != next_sequence && room_for_flit;
   assign end_replay          = replay_reading && read_upcoming == next_sequence;
+  // Acknowledge-only flits go between runs, at any boundary of a replay when one is owed,
+  // and ahead of a run's closing control flit while rule 2 holds that flit back.
   assign start_ack_only      = link_up && !replay_pending && room_for_flit
                             && (replaying ? ack_deadline
-                                          : run_upcoming == 2'd0 && !close_upcoming && (ack_deadline || idle_fill));
+                                          : run_upcoming == 2'd0 && (!close_upcoming || !entries_for_control)
+                                            && (ack_deadline || idle_fill));
   assign pack_next           = pack_can_go && room_for_flit;
   assign choose_init         = boundary && start_init;
   assign choose_ack_only     = boundary && !start_replay_flit && start_ack_only;
