@@ -305,9 +305,11 @@ initialization (2)            link start after a ``clk_core`` reset, see `Initia
 acknowledge-only (3)          carries an acknowledgement and replay request alone
 ============================  =================================================================
 
-Acknowledge-only flits are sent only between runs, except that an acknowledge-only flit
-that rule 4 of `Sending`_ owes during a replay is sent at the next flit boundary, also
-inside a re-sent run. A replay flit is sent at the next flit boundary, also inside a run,
+Acknowledge-only flits are sent only between runs, with two exceptions. An
+acknowledge-only flit that rule 4 of `Sending`_ owes during a replay is sent at the next
+flit boundary, also inside a re-sent run. While rule 2 of `Sending`_ holds back the normal
+control flit that closes a run, the host sends acknowledge-only flits after the run's last
+data flit as rules 4 and 5 ask. A replay flit is sent at the next flit boundary, also inside a run,
 and after a ``clk_core`` reset an initialization flit can follow a run that the reset cut
 short.
 
@@ -336,8 +338,8 @@ Sending
 
 1. A sender closes every run at once: the flit after a run's last data flit is a normal
    control flit, empty if nothing else is ready. It may be delayed, but no other flit
-   comes between except a replay flit and an acknowledge-only flit owed during a replay
-   (see `Flit kinds`_).
+   comes between except a replay flit and the acknowledge-only flits that `Flit kinds`_
+   allows.
 2. The sender keeps at most ``REPLAY_FLITS`` (128) sequenced flits unacknowledged. The
    host starts a normal control flit only when at least five entries of its replay buffer
    are free (the flit, up to three data flits, and the control flit that closes them).
