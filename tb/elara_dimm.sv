@@ -46,6 +46,8 @@ module elara_dimm
   logic [3:0] error_match = 4'hF;
   bit  keep_old_responses = 0;
   bit  latency_mode = 0;
+  int  acks_inside_runs = 0;
+  int  ack_inside_run_after = 1;
   bit  verbose = 0;
 
   // Cycles each way between the pins and the DIMM; changed only while the link is quiet
@@ -121,6 +123,8 @@ module elara_dimm
   int     refreshed_acks = 0;
   int     refreshed_requests = 0;
   real    host_resend_end_time = 0.0;
+  int     acks_sent_inside_runs = 0;
+  int     run_flits_sent = 0;
 
   // control flit and slot of the last command received for each tag, as 4 * flit + slot
   int     normal_flits_received = 0;
@@ -195,6 +199,13 @@ module elara_dimm
   real         ack_due_since = 0.0;
   int          last_ack_sent = 255;
   int          last_intact_ack = 255;
+
+  // Acknowledgements driven toward the host, and the one that the host has surely
+  // accepted, 40 cycles and both link delays later: the pins, the host's 12 cycles to
+  // its acceptance check and 20 from its TX FIFO to our sample of its answer.
+  real         ack_history_time [$];
+  int          ack_history_value [$];
+  int          host_ack_floor = 255;
   real         last_intact_ack_time = 0.0;
   real         last_request_sent_time = -1.0e9;
   real         last_replay_sent_time = -1.0e9;
@@ -241,6 +252,23 @@ module elara_dimm
   bit          wire_crc_known = 0;
   real         host_rise_time = 0.0;
   real         last_injection_time = -1.0e9;
+  real         last_toward_host_time = -1.0e9;
+  bit          host_rx_clean = 0;
+  bit          wire_run_resent = 0;
+  bit          host_resending = 0;
+  int          host_acks_in_resent_runs = 0;
+
+  // Rule 4 during a host replay. The specification counts ACK_INTERVAL from the
+  // acceptance check to the TX FIFO; at the pins we add its 12 cycles from the input
+  // register to the acceptance check and 20 from a TX FIFO with 14 halves ahead to
+  // the output register, since a replay keeps the FIFO full.
+  localparam int REPLAY_ACK_ALLOWANCE = 12 + 20;
+  int          replay_watch_seq = -1;
+  real         replay_watch_time = 0.0;
+  real         replay_watch_worst = 0.0;
+  int          replay_watch_checks = 0;
+  int          replay_watch_armed = 0;
+  int          host_resent_flits = 0;
   int          ack_watch_seq [$];
   real         ack_watch_time [$];
   bit          awaiting_answer = 0;
@@ -886,7 +914,7 @@ module elara_dimm
       wire_crc_known = 0;
       return;
     end
-    if (control && get_rr(f)) begin
+    if (control && get_rr(f) && (kind != KIND_NORMAL || first_sending(get_seq(f)))) begin
       host_request_flit_time = $realtime;
     end
     if (control && kind != KIND_NORMAL) begin
@@ -896,13 +924,20 @@ module elara_dimm
       end
       case (kind)
         KIND_ACK: begin
-          if (wire_run_left > 0 || wire_need_control) begin
+          // Inside a run only an acknowledgement owed during a replay may go, inside a
+          // re-sent run, and after a run's last data flit while rule 2 may hold back the
+          // closing control flit.
+          if ((wire_run_left > 0 || wire_need_control) && !wire_run_resent &&
+              !(wire_need_control && rule2_may_hold())) begin
             fail("the host sent an acknowledge-only flit inside a run");
+          end
+          if (wire_run_left > 0 || wire_need_control) begin
+            host_acks_in_resent_runs++;
           end
           if (get_seq(f) != 0) begin
             fail($sformatf("host acknowledge-only flit with sequence field %0d", get_seq(f)));
           end
-          host_ack_seen(get_ack(f));
+          host_ack_seen(get_ack(f), 1, half0_time);
           host_request_seen(get_rr(f));
         end
         KIND_REPLAY: begin
@@ -917,8 +952,11 @@ module elara_dimm
           wire_crc_known = 1;
           if (wire_max_seq < 0 || seq_diff(wire_max_seq, get_seq(f)) >= 128) begin
             host_resend_end_time = $realtime;
+          end else begin
+            host_resending = 1;
+            host_resent_flits = seq_diff(wire_max_seq, get_seq(f)) + 1;
           end
-          host_ack_seen(get_ack(f));
+          host_ack_seen(get_ack(f), 1, half0_time);
           host_request_seen(get_rr(f));
         end
         default: begin
@@ -949,6 +987,8 @@ module elara_dimm
           end
           host_request = 0;
           host_ack = 255;
+          host_resending = 0;
+          replay_watch_seq = -1;
         end
       endcase
       return;
@@ -968,6 +1008,7 @@ module elara_dimm
       end
       wire_run_left = get_run(f);
       wire_need_control = 0;
+      wire_run_resent = !first_sending(seq);
     end else begin
       seq = wire_next_seq;
       if (wire_run_left == 0) begin
@@ -998,9 +1039,10 @@ module elara_dimm
     end
 
     // first sending of a sequenced flit
-    if (wire_max_seq < 0 || (seq_diff(seq, wire_max_seq) >= 1 && seq_diff(seq, wire_max_seq) <= 127)) begin
+    if (first_sending(seq)) begin
       int unacked;
       wire_max_seq = seq;
+      host_resending = 0;
       unacked = seq_diff(seq, last_ack_sent);
       if (unacked > REPLAY_FLITS) begin
         fail($sformatf("the host sent flit %0d with more than %0d unacknowledged", seq, REPLAY_FLITS));
@@ -1009,7 +1051,7 @@ module elara_dimm
         fail($sformatf("the host started control flit %0d with fewer than five replay entries free", seq));
       end
       if (control) begin
-        host_ack_seen(get_ack(f));
+        host_ack_seen(get_ack(f), 1, half0_time);
         host_request_seen(get_rr(f));
       end
       wire_first[seq] = f;
@@ -1024,6 +1066,7 @@ module elara_dimm
   function automatic void resent_seen(flit_t f, bit control, int seq);
     if (seq_diff(seq, wire_max_seq) == 0) begin
       host_resend_end_time = $realtime;
+      host_resending = 0;
     end
     if (wire_first_valid[seq] && resent_fields(f, control) !== resent_fields(wire_first[seq], control)) begin
       fail($sformatf("host flit %0d was re-sent with other contents than its first sending", seq));
@@ -1037,11 +1080,28 @@ module elara_dimm
     if (wire_first_valid[seq] && get_rr(f) != get_rr(wire_first[seq])) begin
       refreshed_requests++;
     end
-    host_ack_seen(get_ack(f));
+    host_ack_seen(get_ack(f), 0, 0.0);
     host_request_seen(get_rr(f));
   endfunction
 
-  function automatic void host_ack_seen(logic [7:0] ack);
+  // Rule 2 may hold back the host's next normal control flit when, with the newest
+  // acknowledgement it surely has, fewer than five replay entries are free. A host that may
+  // still discard after a fault toward it can have an older one.
+  function automatic bit rule2_may_hold();
+    if (!host_rx_clean && $realtime - last_toward_host_time <= 2000.0 * rx_period) begin
+      return 1;
+    end
+    return wire_max_seq >= 0 && seq_diff(wire_max_seq, host_ack_floor) > REPLAY_FLITS - 5;
+  endfunction
+
+  function automatic bit first_sending(int seq);
+    return wire_max_seq < 0 || (seq_diff(seq, wire_max_seq) >= 1 && seq_diff(seq, wire_max_seq) <= 127);
+  endfunction
+
+  // A re-sent control flit leaves the acknowledgement owed, since a DIMM that already
+  // has the flit drops it with its acknowledgement. So only the other control flits
+  // answer the time limits of rule 4.
+  function automatic void host_ack_seen(logic [7:0] ack, bit fresh, real pin_time);
     if (seq_diff(host_ack, ack) >= 1 && seq_diff(host_ack, ack) < 128) begin
       fail($sformatf("the host's acknowledgement went back from %0d to %0d", host_ack, ack));
     end else if (seq_diff(ack, host_ack) > seq_diff(tx_seq - 1, host_ack)) begin
@@ -1049,9 +1109,28 @@ module elara_dimm
                      ack, host_ack, (tx_seq - 1) & 255));
     end
     host_ack = ack;
+    if (!fresh) begin
+      return;
+    end
     while (ack_watch_seq.size() > 0 && seq_diff(ack, ack_watch_seq[0]) <= 127) begin
       void'(ack_watch_seq.pop_front());
       void'(ack_watch_time.pop_front());
+    end
+    if (replay_watch_seq >= 0 && seq_diff(ack, replay_watch_seq) <= 127) begin
+      real measured;
+      measured = (pin_time - replay_watch_time) / tx_period;
+      replay_watch_worst = measured > replay_watch_worst ? measured : replay_watch_worst;
+      replay_watch_checks++;
+      if (measured > host_ack_interval + REPLAY_ACK_ALLOWANCE) begin
+        string ended;
+        ended = "";
+        if (!host_resending) begin
+          ended = ", after the replay had ended";
+        end
+        fail({$sformatf("ACK-IN-REPLAY: DIMM control flit %0d reached the host during its replay, and the host's first control flit with that acknowledgement other than a re-sent one reached the PHY %0.1f cycles later, bound %0d (ACK_INTERVAL %0d)",
+                        replay_watch_seq, measured, host_ack_interval + REPLAY_ACK_ALLOWANCE, host_ack_interval), ended});
+      end
+      replay_watch_seq = -1;
     end
   endfunction
 
@@ -1111,6 +1190,9 @@ module elara_dimm
 
   function automatic void disturb();
     last_injection_time = $realtime;
+    last_toward_host_time = $realtime;
+    host_rx_clean = 0;
+    replay_watch_seq = -1;
     ack_watch_seq.delete();
     ack_watch_time.delete();
   endfunction
@@ -1133,6 +1215,19 @@ module elara_dimm
                      ack_watch_seq[0], host_ack_interval + 48 + 2 * link_delay));
       ack_watch_seq.delete();
       ack_watch_time.delete();
+    end
+
+    if (check_host_acks && replay_watch_seq >= 0 &&
+        $realtime - replay_watch_time > (host_ack_interval + REPLAY_ACK_ALLOWANCE + 400) * rx_period) begin
+      fail($sformatf("ACK-IN-REPLAY: DIMM control flit %0d reached the host during its replay, and no control flit with that acknowledgement other than a re-sent one reached the PHY within %0d cycles, bound %0d (ACK_INTERVAL %0d)",
+                     replay_watch_seq, host_ack_interval + REPLAY_ACK_ALLOWANCE + 400,
+                     host_ack_interval + REPLAY_ACK_ALLOWANCE, host_ack_interval));
+      replay_watch_seq = -1;
+    end
+
+    while (ack_history_time.size() > 0 && $realtime - ack_history_time[0] > (40 + 2 * link_delay) * rx_period) begin
+      void'(ack_history_time.pop_front());
+      host_ack_floor = ack_history_value.pop_front();
     end
 
     // a set replay request is repeated every ACK_INTERVAL cycles
@@ -1243,7 +1338,8 @@ module elara_dimm
     end else if (compensate && busy_cycles >= 1021) begin
       gap = 1;
       compensation_gaps++;
-    end else if (gap_percent > 0 && random_percent(gap_percent)) begin
+    end else if (gap_percent > 0 && random_percent(gap_percent) && !resuming) begin
+      // the cycle a resuming DIMM must send in takes no random gap
       gap = 1;
     end
     if (gap || !choose_flit()) begin
@@ -1268,6 +1364,9 @@ module elara_dimm
         void'(inject_dimm.pop_front());
         host_rr_allowance++;
         last_injection_time = $realtime;
+        last_toward_host_time = $realtime;
+        host_rx_clean = 0;
+        replay_watch_seq = -1;
         flit_intact = 0;
         flit_sure = 0;
         ack_watch_seq.delete();
@@ -1313,12 +1412,15 @@ module elara_dimm
         if (seq_diff(ack, last_intact_ack) >= 1 && seq_diff(ack, last_intact_ack) <= 127) begin
           last_intact_ack = ack;
           last_intact_ack_time = half1_drive_time;
+          ack_history_time.push_back(half1_drive_time);
+          ack_history_value.push_back(ack);
         end
         if (get_rr(out.flit)) begin
           last_request_sent_time = half1_drive_time;
         end
         if (kind == KIND_REPLAY) begin
           last_replay_sent_time = half1_drive_time;
+          host_rx_clean = flit_intact;
         end
       end
       if (kind == KIND_INIT) begin
@@ -1341,6 +1443,15 @@ module elara_dimm
           for (int i = 0; i < sent[out.seq].done_count; i++) begin
             elara_reference::board.dimm_response_sent(1, sent[out.seq].done_tags[i], flit_half0_time,
                                                       half1_time, 0, -1);
+          end
+          // A host that may still discard after a fault toward it is not watched: a replay
+          // flit of ours must have reached it since, or 2000 cycles passed.
+          if (check_host_acks && flit_sure && !host_window && host_resending && replay_watch_seq < 0 &&
+              (host_rx_clean || $realtime - last_toward_host_time > 2000.0 * rx_period) &&
+              !replaying && !replay_pending) begin
+            replay_watch_seq = out.seq;
+            replay_watch_time = half1_time;
+            replay_watch_armed++;
           end
           if (check_host_acks && flit_sure && !host_window && $realtime - last_injection_time > 2000.0 * rx_period &&
               !discarding && !host_request && !replaying) begin
@@ -1416,6 +1527,14 @@ module elara_dimm
       return 1;
     end
 
+    // an acknowledge-only flit between two data flits of a run, which the receiver
+    // keeps out of the run's CRC
+    if (acks_inside_runs > 0 && run_data.size() > 0 && run_flits_sent == ack_inside_run_after) begin
+      acks_inside_runs--;
+      acks_sent_inside_runs++;
+      build_unsequenced(KIND_ACK, 0);
+      return 1;
+    end
     if (run_data.size() > 0) begin
       send_data_flit();
       return 1;
@@ -1462,6 +1581,9 @@ module elara_dimm
     ack_due = 0;
     last_ack_sent = 255;
     last_intact_ack = 255;
+    ack_history_time.delete();
+    ack_history_value.delete();
+    host_ack_floor = 255;
     for (int i = 0; i < 256; i++) begin
       acks_sent[i] = i == 255;
     end
@@ -1668,6 +1790,7 @@ module elara_dimm
                              $realtime - last_sequenced_time > 16.0 * rx_period &&
                              $realtime - last_injection_time > 1000.0 * rx_period;
     run_data = data;
+    run_flits_sent = 0;
     tx_seq = (tx_seq + 1) & 255;
     ack_due = 0;
 
@@ -1684,6 +1807,7 @@ module elara_dimm
     flit_t f;
     int seq;
     f = run_data.pop_front();
+    run_flits_sent++;
     seq = tx_seq;
     if (own_crc_ok(f) && get_kind(f) == KIND_REPLAY) begin
       image_flits++;

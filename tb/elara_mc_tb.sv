@@ -38,9 +38,9 @@ module elara_mc_tb;
   // followed by one data flit per write slot (toward the DIMM) or per read data
   // slot (back). In a 1:1 mix with full flits that is 1 + 1.5 = 2.5 flits, or 5
   // cycles, per 3 commands in each direction, so 1.5 lines of 64 bytes per 5
-  // cycles of 1.25 ns: 15360 MB/s each way at best. The limit is 85% of that.
+  // cycles of 1.25 ns: 15360 MB/s each way at best. The limit is 90% of that.
   localparam real LINE_RATE_IDEAL = 15360.0;
-  localparam real LINE_RATE_LIMIT = 0.85 * LINE_RATE_IDEAL;
+  localparam real LINE_RATE_LIMIT = 0.90 * LINE_RATE_IDEAL;
 
   string test_name = "workload";
   int    seed = 1;
@@ -852,6 +852,177 @@ module elara_mc_tb;
     end
   end
 
+  // Rule 5 of Sending at the TX pins: while the host has anything outstanding, the bus is
+  // idle for fewer than 8 cycles in a row. We judge outstanding from the pins so that it
+  // never starts early or ends late. A command counts once the DIMM has received it, until
+  // its response reaches the fabric port. A host flit counts once the DIMM has seen it,
+  // until an intact DIMM control flit that acknowledges it is driven toward the host. The
+  // fabric port shows a release up to 7 cycles late (6 of the return bound and our
+  // sample), so a command holds an idle stretch only if it is still unanswered 7 cycles
+  // after the stretch reached 8 cycles.
+  localparam int FILL_IDLE_LIMIT = 8;
+  localparam int FILL_RELEASE_CYCLES = 7;
+  localparam int FILL_REPORTS = 3;
+
+  string  fill_tag = "IDLE-OUTSTANDING";
+  int     fill_reported = 0;
+  real    fill_unsure_until = 0.0;
+  int     fill_run = 0;
+  real    fill_start = 0.0;
+  int     fill_start_seq = -1;
+  bit     fill_pending = 0;
+  bit     fill_ended = 0;
+  bit     fill_confirmed = 0;
+  real    fill_deadline = 0.0;
+  int     fill_length = 0;
+  int     fill_unacked = 0;
+  string  fill_what = "";
+  int     fill_read_tags [$];
+  int     fill_read_serials [$];
+  int     fill_write_tags [$];
+  int     fill_write_serials [$];
+  int     fill_stretches = 0;
+  int     fill_violations = 0;
+
+  // Each case's name is printed with its first few stretches
+  function automatic void fill_case(string name);
+    if (fill_reported > FILL_REPORTS) begin
+      $display("note: %s: %0d idle stretches with something outstanding in all", fill_tag, fill_reported);
+    end
+    fill_tag = name;
+    fill_reported = 0;
+  endfunction
+
+  // A link that may lose flits toward the host, or is down, is not judged
+  function automatic bit fill_watching();
+    if (dimm.rx_loss_window) begin
+      fill_unsure_until = $realtime + 300.0 * period;
+    end
+    return !core_in_reset() && rst_txphy_n && !dimm.host_window && dimm.link_up && dimm.init_answered &&
+           !dimm.host_down && !dimm.awaiting_answer && $realtime > fill_unsure_until;
+  endfunction
+
+  function automatic void fill_open_judgement();
+    fill_pending = 1;
+    fill_ended = 0;
+    fill_confirmed = 0;
+    fill_deadline = $realtime + FILL_RELEASE_CYCLES * period;
+    fill_stretches++;
+    fill_read_tags.delete();
+    fill_read_serials.delete();
+    fill_write_tags.delete();
+    fill_write_serials.delete();
+    fill_unacked = 0;
+    if (fill_start_seq >= 0) begin
+      int unacked;
+      unacked = (fill_start_seq - dimm.last_intact_ack) & 255;
+      if (unacked >= 1 && unacked <= REPLAY_FLITS) begin
+        fill_unacked = unacked;
+        fill_confirmed = 1;
+      end
+    end
+    for (int tag = 0; tag < 128; tag++) begin
+      if (elara_reference::board.reads[tag].valid && elara_reference::board.reads[tag].received &&
+          !elara_reference::board.reads[tag].first_beat_seen &&
+          elara_reference::board.reads[tag].received_time < fill_start) begin
+        fill_read_tags.push_back(tag);
+        fill_read_serials.push_back(elara_reference::board.reads[tag].serial);
+      end
+    end
+    for (int tag = 0; tag < 64; tag++) begin
+      if (elara_reference::board.writes[tag].valid && elara_reference::board.writes[tag].received &&
+          elara_reference::board.writes[tag].received_time < fill_start) begin
+        fill_write_tags.push_back(tag);
+        fill_write_serials.push_back(elara_reference::board.writes[tag].serial);
+      end
+    end
+  endfunction
+
+  // Commands still unanswered once a late release would have shown
+  function automatic void fill_judge_commands();
+    int reads;
+    int writes;
+    string first;
+    reads = 0;
+    writes = 0;
+    first = "";
+    foreach (fill_read_tags[i]) begin
+      int tag;
+      tag = fill_read_tags[i];
+      if (elara_reference::board.reads[tag].valid && elara_reference::board.reads[tag].serial == fill_read_serials[i] &&
+          !elara_reference::board.reads[tag].first_beat_seen) begin
+        if (reads + writes == 0) begin
+          first = $sformatf("read tag %0d", tag);
+        end
+        reads++;
+      end
+    end
+    foreach (fill_write_tags[i]) begin
+      int tag;
+      tag = fill_write_tags[i];
+      if (elara_reference::board.writes[tag].valid && elara_reference::board.writes[tag].serial == fill_write_serials[i]) begin
+        if (reads + writes == 0) begin
+          first = $sformatf("write tag %0d", tag);
+        end
+        writes++;
+      end
+    end
+    fill_what = "";
+    if (fill_unacked > 0) begin
+      fill_what = $sformatf("%0d host flits unacknowledged", fill_unacked);
+    end
+    if (reads + writes > 0) begin
+      fill_confirmed = 1;
+      if (fill_what != "") begin
+        fill_what = {fill_what, " and "};
+      end
+      fill_what = {fill_what, $sformatf("%0d reads and %0d writes unanswered (first %s)", reads, writes, first)};
+    end
+  endfunction
+
+  always @(posedge clk_txphy) begin : rule5_fill
+    bit watching;
+    watching = fill_watching();
+
+    // a judged stretch is reported once it has ended and its commands have had time to show
+    if (fill_pending && $realtime >= fill_deadline && (fill_ended || !watching || phy_tx_valid)) begin
+      fill_judge_commands();
+      if (fill_confirmed) begin
+        fill_violations++;
+        fill_reported++;
+        if (fill_reported <= FILL_REPORTS) begin
+          string last;
+          last = "";
+          if (fill_reported == FILL_REPORTS) begin
+            last = "; further stretches under this name are counted only";
+          end
+          fail({$sformatf("%s: the TX bus was idle for %0d cycles in a row from %0.3f ns with %s (bound: fewer than %0d cycles)",
+                          fill_tag, fill_length, fill_start, fill_what, FILL_IDLE_LIMIT), last});
+        end
+      end
+      fill_pending = 0;
+    end
+
+    if (watching && !phy_tx_valid) begin
+      fill_run++;
+      if (fill_run == 1) begin
+        fill_start = $realtime;
+        fill_start_seq = dimm.wire_max_seq;
+      end
+      if (fill_run == FILL_IDLE_LIMIT && !fill_pending) begin
+        fill_open_judgement();
+      end
+      if (fill_pending && !fill_ended) begin
+        fill_length = fill_run;
+      end
+    end else begin
+      if (fill_pending) begin
+        fill_ended = 1;
+      end
+      fill_run = 0;
+    end
+  end
+
   // Register ring agent
 
   typedef struct {
@@ -1066,7 +1237,7 @@ module elara_mc_tb;
   endtask
 
   function automatic void set_dimm_expectations();
-    dimm.host_ack_interval = core_config[15:8] == 0 ? 1 : int'(core_config[15:8]);
+    dimm.host_ack_interval = core_config[15:8] < 8 ? 8 : int'(core_config[15:8]);
     dimm.host_replay_timeout = core_config[31:16] < 64 ? 64 : int'(core_config[31:16]);
   endfunction
 
@@ -1359,12 +1530,18 @@ module elara_mc_tb;
 
   task automatic check_read_latency(string where);
     logic [31:0] value;
+    real low;
+    real high;
     wait_quiet();
     status_read(REG_READ_LATENCY, value);
-    if (real'(value[15:0]) < elara_reference::board.worst_dimm_hold - 1.0 ||
-        real'(value[15:0]) > elara_reference::board.worst_accept_to_response + 1.0) begin
-      fail($sformatf("%s: READ_LATENCY %0d outside %0.1f to %0.1f cycles", where, value[15:0],
-                     elara_reference::board.worst_dimm_hold, elara_reference::board.worst_accept_to_response));
+
+    // the register saturates at 65,535
+    low = elara_reference::board.worst_dimm_hold - 1.0;
+    high = elara_reference::board.worst_accept_to_response + 1.0;
+    low = low > 65535.0 ? 65535.0 : low;
+    high = high > 65535.0 ? 65535.0 : high;
+    if (real'(value[15:0]) < low || real'(value[15:0]) > high) begin
+      fail($sformatf("%s: READ_LATENCY %0d outside %0.1f to %0.1f cycles", where, value[15:0], low, high));
     end
   endtask
 
@@ -1393,6 +1570,8 @@ module elara_mc_tb;
     $display("note: %0d transfers offered to a sleeping block", asleep_checks);
     $display("note: DIMM saw %0d link errors and %0d host replays, sent %0d replays, dropped %0d responses at initialization",
              dimm.link_errors, dimm.host_replays, dimm.replays_sent, dimm.responses_dropped);
+    $display("note: rule 5 fill: %0d TX idle stretches of %0d cycles or more judged, %0d with something outstanding; %0d acknowledgements checked during host replays (worst %0.1f cycles)",
+             fill_stretches, FILL_IDLE_LIMIT, fill_violations, dimm.replay_watch_checks, dimm.replay_watch_worst);
     $display("note: latency checks %0d commands (worst %0.2f of %0.1f), %0d reads (worst %0.2f of %0.1f)",
              elara_reference::board.command_latency_checks, elara_reference::board.worst_command_latency,
              COMMAND_BOUND, elara_reference::board.return_latency_checks,

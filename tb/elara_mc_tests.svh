@@ -29,7 +29,7 @@
     $display("FIGURE rx_mbps %0d", longint'($floor(rx_mbps + 1.0e-6)));
     $display("FIGURE tx_line_mbps %0d", longint'($floor(tx_line_mbps + 1.0e-6)));
     $display("FIGURE rx_line_mbps %0d", longint'($floor(rx_line_mbps + 1.0e-6)));
-    $display("note: window %0d TX and %0d RX cycles, line data limit %0.0f MB/s (85%% of %0.0f)",
+    $display("note: window %0d TX and %0d RX cycles, line data limit %0.0f MB/s (90%% of %0.0f)",
              tx_window_cycles, rx_window_cycles, LINE_RATE_LIMIT, LINE_RATE_IDEAL);
     $display("note: idle gaps on the TX bus by length 1..7+: %0d %0d %0d %0d %0d %0d %0d", tx_idle_runs[1],
              tx_idle_runs[2], tx_idle_runs[3], tx_idle_runs[4], tx_idle_runs[5], tx_idle_runs[6], tx_idle_runs[7]);
@@ -673,7 +673,281 @@
     dimm.inject_dimm.delete();
     dimm.inject_host.delete();
     wait_quiet(40000);
+
+    // review case T1, and an acknowledgement owed through a series of DIMM flits
+    idle_request_step();
+    ack_series_step();
+    replay_ack_step();
+    ack_inside_run_step();
     check_idle_status("link");
+  endtask
+
+  // A host replay of some 80 flits with ACK_INTERVAL 8, under 80% writes that the DIMM
+  // answers after 50 to 300 cycles. The DIMM holds back its acknowledgement until 80 host
+  // flits are unacknowledged, and then a host control flit is lost on the way, so the
+  // replay re-sends them all while the DIMM's answers go on. Each DIMM control flit that
+  // reaches the host during the replay must be acknowledged within ACK_INTERVAL by a
+  // control flit other than a re-sent one (the DIMM model's rule 4 watch).
+  localparam int LONG_REPLAY_FLITS = 80;
+
+  task automatic replay_ack_step();
+    int replays;
+    int armed;
+    int waited;
+    int unacked;
+    real earlier_worst;
+    real worst;
+    wait_quiet();
+    ring_write(REG_CONFIG, config_value(1, 8, 512));
+    set_dimm_expectations();
+    cycles(400);
+    dimm.delay_min = 50;
+    dimm.delay_max = 300;
+    traffic.read_percent = 20;
+    traffic.offer_percent = 100;
+    traffic.queue_limit = 4;
+    armed = dimm.replay_watch_armed;
+    replays = dimm.host_replays;
+    earlier_worst = dimm.replay_watch_worst;
+    dimm.replay_watch_worst = 0.0;
+
+    // unacknowledged flits pile up
+    dimm.ack_freeze = 1;
+    traffic_on = 1;
+    waited = 0;
+    unacked = 0;
+    while (unacked < LONG_REPLAY_FLITS && waited < 3000) begin
+      cycles(1);
+      waited++;
+      unacked = dimm.wire_max_seq < 0 ? 0 : (dimm.wire_max_seq - dimm.last_ack_sent) & 255;
+    end
+
+    // one lost control flit, and the replay it brings
+    dimm.inject_host.push_back('{pick: PICK_NORMAL, action: DO_LOSE, skip: 0, tag: 0, bit_index: 0});
+    waited = 0;
+    while (dimm.host_replays == replays && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    dimm.ack_freeze = 0;
+    waited = 0;
+    while (dimm.host_resending && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    traffic_on = 0;
+    dimm.delay_min = 0;
+    dimm.delay_max = 0;
+    dimm.inject_host.delete();
+    wait_quiet();
+    worst = dimm.replay_watch_worst;
+    dimm.replay_watch_worst = worst > earlier_worst ? worst : earlier_worst;
+    $display("note: ACK-IN-REPLAY: the host replayed %0d times and re-sent %0d flits last; %0d DIMM control flits watched, acknowledged after %0.1f cycles at worst (bound %0d); %0d acknowledge-only flits inside re-sent runs so far",
+             dimm.host_replays - replays, dimm.host_resent_flits, dimm.replay_watch_armed - armed, worst,
+             dimm.host_ack_interval + dimm.REPLAY_ACK_ALLOWANCE, dimm.host_acks_in_resent_runs);
+    if (dimm.host_replays == replays || dimm.replay_watch_armed == armed) begin
+      fail($sformatf("ACK-IN-REPLAY: case not reached: %0d host replays, no DIMM control flit watched during a replay",
+                     dimm.host_replays - replays));
+    end
+    ring_write(REG_CONFIG, CONFIG_RESET);
+    set_dimm_expectations();
+    traffic.read_percent = 50;
+    traffic.offer_percent = 30;
+    traffic.queue_limit = 2;
+  endtask
+
+  // The DIMM sends an acknowledge-only flit between the data flits of a run of three
+  // read data flits, after the first and after the second. The host must accept it and
+  // keep it out of the run's CRC, so no link error and no replay may follow.
+  task automatic ack_inside_run_step();
+    logic [31:0] earlier;
+    logic [31:0] later;
+    int sent;
+    for (int position = 1; position <= 2; position++) begin
+      wait_quiet();
+      status_read(REG_LINK_ERRORS, earlier);
+      sent = dimm.acks_sent_inside_runs;
+      dimm.batch_reads = 3;
+      dimm.ack_inside_run_after = position;
+      dimm.acks_inside_runs = 1;
+      for (int r = 0; r < 3; r++) begin
+        queue_read(7'(free_read_tag(0, 127)), traffic_addr(), 0, -1, 0);
+      end
+      wait_quiet();
+      dimm.batch_reads = 0;
+      dimm.acks_inside_runs = 0;
+      status_read(REG_LINK_ERRORS, later);
+      if (dimm.acks_sent_inside_runs != sent + 1) begin
+        fail($sformatf("ACK-ONLY-IN-RUN: case not reached: the DIMM sent no acknowledge-only flit after data flit %0d of a run",
+                       position));
+      end else if (later != earlier) begin
+        fail($sformatf("ACK-ONLY-IN-RUN: an acknowledge-only flit after data flit %0d of a DIMM run of 3: LINK_ERRORS rose by %0d errors and %0d replays, expected 0 and 0",
+                       position, later[15:0] - earlier[15:0], later[31:16] - earlier[31:16]));
+      end
+    end
+  endtask
+
+  // A DIMM control flit fails on an idle link. The host has nothing else to send, so
+  // only its replay request brings a control flit, which must reach the PHY within
+  // ACK_INTERVAL. The DIMM then holds back its replay for a while, and its model checks
+  // that the request comes again every ACK_INTERVAL. At the pins we add the
+  // specification's 12 cycles from the input register to the acceptance check, and 6
+  // from an empty TX FIFO to the DIMM's sample of half 0 as in the command bound.
+  localparam int REQUEST_RX_CYCLES = 12;
+  localparam int REQUEST_TX_CYCLES = 6;
+
+  task automatic idle_request_step();
+    logic [31:0] earlier;
+    logic [31:0] counters;
+    real corrupted;
+    real last_request;
+    real measured;
+    int bound;
+    int repeats;
+    int replays;
+    int tag;
+    int waited;
+
+    // a read whose credit the DIMM keeps, to be returned alone later
+    wait_quiet();
+    dimm.hold_read_credits = 1;
+    dimm.read_credit_budget = 0;
+    tag = free_read_tag(0, 127);
+    queue_read(7'(tag), traffic_addr(), 0, -1, 0);
+    wait_quiet();
+    status_read(REG_LINK_ERRORS, earlier);
+
+    // the credit return is the only flit, and it fails
+    bound = dimm.host_ack_interval + REQUEST_RX_CYCLES + REQUEST_TX_CYCLES;
+    replays = dimm.replays_sent;
+    dimm.ignore_replay_requests = 1;
+    dimm.inject_dimm.push_back('{pick: PICK_NORMAL, action: DO_CORRUPT, skip: 0, tag: 0, bit_index: 300});
+    dimm.read_credit_budget = 1;
+    waited = 0;
+    while (dimm.inject_dimm.size() > 0 && waited < 200) begin
+      @(negedge clk_rxphy);
+      waited++;
+    end
+    if (dimm.inject_dimm.size() > 0) begin
+      fail("T1: the DIMM sent no control flit to return the held credit");
+      dimm.inject_dimm.delete();
+    end
+    corrupted = dimm.flit_half0_time + dimm.rx_period;
+
+    // first request at the pins, then its repeats until the DIMM's replay
+    waited = 0;
+    while (dimm.host_request_flit_time <= corrupted && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (dimm.host_request_flit_time <= corrupted) begin
+      fail($sformatf("T1: on an idle link the host sent no control flit with its replay request within %0d cycles of a corrupted DIMM control flit (bound %0d cycles at the pins, ACK_INTERVAL %0d)",
+                     waited, bound, dimm.host_ack_interval));
+      $display("note: T1: meanwhile the DIMM replayed %0d times by its own time-out", dimm.replays_sent - replays);
+    end else begin
+      measured = (dimm.host_request_flit_time - (1 + dimm.link_delay) * tx_period - corrupted) / period;
+      if (measured > bound) begin
+        fail($sformatf("T1: the host's replay request reached the PHY %0.1f cycles after the corrupted DIMM control flit, bound %0d (ACK_INTERVAL %0d)",
+                       measured, bound, dimm.host_ack_interval));
+      end
+      repeats = 0;
+      last_request = dimm.host_request_flit_time;
+      for (int i = 0; i < 6 * dimm.host_ack_interval; i++) begin
+        @(negedge clk_core);
+        if (dimm.host_request_flit_time != last_request) begin
+          repeats++;
+          last_request = dimm.host_request_flit_time;
+        end
+      end
+      $display("note: T1: replay request at the PHY %0.1f cycles after the corrupted DIMM control flit (bound %0d), repeated %0d times in %0d cycles",
+               measured, bound, repeats, 6 * dimm.host_ack_interval);
+    end
+    dimm.ignore_replay_requests = 0;
+    dimm.hold_read_credits = 0;
+    wait_quiet();
+    status_read(REG_LINK_ERRORS, counters);
+    if (counters[15:0] != earlier[15:0] + 16'd1 || counters[31:16] != earlier[31:16]) begin
+      fail($sformatf("T1: LINK_ERRORS rose by %0d errors and %0d replays, expected 1 and 0",
+                     counters[15:0] - earlier[15:0], counters[31:16] - earlier[31:16]));
+    end
+  endtask
+
+  // The DIMM returns held credits one at a time in normal control flits sent back to
+  // back, to a host with nothing else to send. The host's acknowledgement first advances
+  // at the first flit, and a control flit with it must reach the PHY within ACK_INTERVAL
+  // of that, however many flits follow. The pin allowances are those of case T1.
+  localparam int SERIES_FLITS = 16;
+
+  task automatic ack_series_step();
+    int first_ack;
+    int waited;
+    int bound;
+    real first;
+    real acked;
+    real measured;
+
+    // credits of eight reads and eight writes held back
+    wait_quiet();
+    dimm.hold_read_credits = 1;
+    dimm.hold_write_credits = 1;
+    dimm.read_credit_budget = 0;
+    dimm.write_credit_budget = 0;
+    for (int i = 0; i < SERIES_FLITS / 2; i++) begin
+      queue_read(7'(free_read_tag(0, 127)), traffic_addr(), 0, -1, 0);
+      queue_write(6'(free_write_tag()), traffic_addr(), '1, 0, 0, 0);
+      wait_quiet();
+    end
+
+    // watch for the first acknowledgement at the pins
+    bound = dimm.host_ack_interval + REQUEST_RX_CYCLES + REQUEST_TX_CYCLES;
+    first_ack = dimm.host_ack;
+    acked = 0.0;
+    fork
+      begin
+        while (dimm.host_ack == first_ack) begin
+          @(negedge clk_txphy);
+        end
+        acked = $realtime - (1.5 + dimm.link_delay) * tx_period;
+      end
+    join_none
+
+    // one credit a flit, alternating kinds
+    first = 0.0;
+    for (int i = 0; i < SERIES_FLITS; i++) begin
+      if (i % 2 == 0) begin
+        dimm.read_credit_budget = 1;
+      end else begin
+        dimm.write_credit_budget = 1;
+      end
+      waited = 0;
+      while ((dimm.read_credit_budget != 0 || dimm.write_credit_budget != 0) && waited < 100) begin
+        @(negedge clk_rxphy);
+        waited++;
+      end
+      if (i == 0) begin
+        first = dimm.flit_half0_time + dimm.rx_period;
+      end
+    end
+    waited = 0;
+    while (acked == 0.0 && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (acked == 0.0) begin
+      fail($sformatf("series of %0d DIMM control flits: no acknowledgement from the host within 2000 cycles", SERIES_FLITS));
+    end else begin
+      measured = (acked - first) / period;
+      if (measured > bound) begin
+        fail($sformatf("series of %0d DIMM control flits: the host's acknowledgement reached the PHY %0.1f cycles after the first, bound %0d (ACK_INTERVAL %0d)",
+                       SERIES_FLITS, measured, bound, dimm.host_ack_interval));
+      end else begin
+        $display("note: series of %0d DIMM control flits: acknowledgement at the PHY %0.1f cycles after the first (bound %0d)",
+                 SERIES_FLITS, measured, bound);
+      end
+    end
+    dimm.hold_read_credits = 0;
+    dimm.hold_write_credits = 0;
+    wait_quiet();
   endtask
 
   // clk_rxphy 0.05% fast, one idle cycle per 1,024 at the most, reads only. clk_txphy
@@ -1313,6 +1587,136 @@
     end
   endtask
 
+  // Rule 5 steps. The TX pin monitor of the testbench judges every idle stretch; these
+  // steps only reach the cases and name them.
+
+  // One read whose data flit fails on the way to the host. The read stays unanswered
+  // until the DIMM replays, which it holds back for 300 cycles.
+  task automatic fill_read_retry_step();
+    int tag;
+    int waited;
+    wait_quiet();
+    cycles(200);
+    fill_case("FILL-READ-RETRY");
+    dimm.latency_mode = 0;
+    dimm.ignore_replay_requests = 1;
+    dimm.inject_dimm.push_back('{pick: PICK_DATA, action: DO_CORRUPT, skip: 0, tag: 0, bit_index: 77});
+    tag = free_read_tag(0, 127);
+    queue_read(7'(tag), traffic_addr(), 0, -1, 0);
+    waited = 0;
+    while (dimm.inject_dimm.size() > 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (dimm.inject_dimm.size() > 0) begin
+      fail("FILL-READ-RETRY: case not reached: the read data flit was not corrupted");
+      dimm.inject_dimm.delete();
+    end
+    cycles(300);
+    dimm.ignore_replay_requests = 0;
+    wait_quiet();
+    cycles(100);
+    fill_case("IDLE-OUTSTANDING");
+  endtask
+
+  // One read answered after 900 cycles, and meanwhile a read data slot for a tag that is
+  // not outstanding, which the host drops and counts in STATUS
+  task automatic fill_unknown_tag_step();
+    int tag;
+    int sent_before;
+    wait_quiet();
+    cycles(200);
+    fill_case("FILL-UNKNOWN-TAG");
+    dimm.delay_min = 900;
+    dimm.delay_max = 900;
+    tag = free_read_tag(0, 63);
+    queue_read(7'(tag), traffic_addr(), 0, -1, 0);
+    wait_received(tag);
+    cycles(50);
+    sent_before = dimm.spurious_sent;
+    dimm.spurious_tags.push_back(7'(free_read_tag(64, 127)));
+    expected_unknown += 1;
+    wait_quiet();
+    if (dimm.spurious_sent != sent_before + 1) begin
+      fail("FILL-UNKNOWN-TAG: case not reached: the DIMM sent no read data slot for an unknown tag");
+    end
+    dimm.delay_min = 0;
+    dimm.delay_max = 0;
+    cycles(100);
+    fill_case("IDLE-OUTSTANDING");
+  endtask
+
+  // The DIMM holds back its acknowledgement, so the host reaches 124 unacknowledged flits
+  // and rule 2 holds back its next normal control flit. Under reads alone this happens
+  // between runs. Under writes it happens at the end of a run, where the closing control
+  // flit waits and acknowledge-only flits go after the run's last data flit.
+  task automatic fill_rule2_step();
+    for (int writes = 0; writes < 2; writes++) begin
+      int waited;
+      int unacked;
+      wait_quiet();
+      ring_write(REG_CONFIG, config_value(1, 32, 2000));
+      set_dimm_expectations();
+      cycles(200);
+      if (writes == 0) begin
+        fill_case("FILL-RULE2");
+      end else begin
+        fill_case("FILL-RULE2-CLOSE");
+      end
+      traffic.read_percent = writes == 0 ? 100 : 0;
+      traffic.partial_percent = 0;
+      traffic.offer_percent = 100;
+      traffic.queue_limit = 4;
+      dimm.ack_freeze = 1;
+      traffic_on = 1;
+      waited = 0;
+      unacked = 0;
+      while (unacked < REPLAY_FLITS - 5 && waited < 3000) begin
+        cycles(1);
+        waited++;
+        unacked = dimm.wire_max_seq < 0 ? 0 : (dimm.wire_max_seq - dimm.last_ack_sent) & 255;
+      end
+      if (unacked < REPLAY_FLITS - 5) begin
+        fail($sformatf("%s: case not reached: %0d host flits unacknowledged after %0d cycles", fill_tag, unacked, waited));
+      end
+      cycles(200);
+      traffic_on = 0;
+      dimm.ack_freeze = 0;
+      wait_quiet();
+      cycles(100);
+      ring_write(REG_CONFIG, CONFIG_RESET);
+      set_dimm_expectations();
+    end
+    fill_case("IDLE-OUTSTANDING");
+    traffic.read_percent = 50;
+    traffic.partial_percent = 25;
+    traffic.queue_limit = 3;
+  endtask
+
+  // One read answered after 70,000 cycles: READ_LATENCY holds its largest value
+  task automatic read_latency_saturation_step();
+    logic [31:0] value;
+    int tag;
+    real hold;
+    wait_quiet();
+    dimm.delay_min = 70000;
+    dimm.delay_max = 70000;
+    tag = free_read_tag(0, 127);
+    queue_read(7'(tag), traffic_addr(), 0, -1, 0);
+    wait_quiet(80000);
+    dimm.delay_min = 0;
+    dimm.delay_max = 0;
+    status_read(REG_READ_LATENCY, value);
+    hold = elara_reference::board.worst_dimm_hold;
+    $display("note: READ-LATENCY-SAT: READ_LATENCY %0d after a DIMM hold of %0.0f cycles", value[15:0], hold);
+    if (hold < 65536.0) begin
+      fail($sformatf("READ-LATENCY-SAT: case not reached: the DIMM held the read only %0.0f cycles", hold));
+    end else if (value[15:0] != 16'hFFFF) begin
+      fail($sformatf("READ-LATENCY-SAT: READ_LATENCY %0d after a read round trip of at least %0.0f cycles, expected 65535",
+                     value[15:0], hold));
+    end
+  endtask
+
   // Latency bounds from an idle block, RX runs of 1 to 3 read data flits,
   // bursts ending on picked writes, and the idle rules of the link
   task automatic test_latency();
@@ -1409,6 +1813,11 @@
       wait_quiet();
       cycles(200);
     end
+    fill_read_retry_step();
+    fill_unknown_tag_step();
+    fill_rule2_step();
+    read_latency_saturation_step();
+
     if (elara_reference::board.command_latency_checks < 30 || elara_reference::board.return_latency_checks < 30) begin
       fail($sformatf("only %0d command and %0d read latency checks were made",
                      elara_reference::board.command_latency_checks, elara_reference::board.return_latency_checks));
