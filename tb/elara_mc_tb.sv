@@ -1430,15 +1430,18 @@ module elara_mc_tb;
   // With the DIMM holding back its acknowledgement, the host replays after
   // the replay time-out of its clk_core copy of CONFIG. With stray_after set, the DIMM
   // sends an initialization flit that acknowledges the host's flit that many cycles
-  // after receiving it, which the host must ignore while the link is up.
-  task automatic check_timeout(int timeout, string where, int stray_after = -1);
+  // after receiving it, which the host must ignore while the link is up. With
+  // alternative set, either time-out passes.
+  task automatic check_timeout(int timeout, string where, int stray_after = -1, int alternative = -1);
     int tag;
     int replays;
     int waited;
     int effective;
+    int other;
     real start;
     real measured;
     effective = timeout < 64 ? 64 : timeout;
+    other = alternative < 0 ? effective : alternative < 64 ? 64 : alternative;
     wait_quiet();
     dimm.ack_freeze = 1;
     replays = dimm.host_replays;
@@ -1452,19 +1455,27 @@ module elara_mc_tb;
       waited = stray_after;
       dimm.stray_init_ack = dimm.wire_max_seq;
     end
-    while (dimm.host_replays == replays && waited < effective + 400) begin
+    while (dimm.host_replays == replays && waited < (effective > other ? effective : other) + 400) begin
       @(negedge clk_core);
       waited++;
     end
     dimm.ack_freeze = 0;
     measured = (dimm.host_replay_time - period - start) / period;
     if (dimm.host_replays == replays) begin
-      fail($sformatf("%s: no replay within %0d cycles of an unacknowledged flit", where, effective + 400));
-    end else if (measured < effective - 3 || measured > effective + 24) begin
-      fail($sformatf("%s: replay after %0.1f cycles, CONFIG.replay_timeout in clk_core should be %0d",
-                     where, measured, effective));
+      fail($sformatf("%s: no replay within %0d cycles of an unacknowledged flit", where,
+                     (effective > other ? effective : other) + 400));
+    end else if ((measured < effective - 3 || measured > effective + 24) &&
+                 (measured < other - 3 || measured > other + 24)) begin
+      if (other != effective) begin
+        fail($sformatf("%s: replay after %0.1f cycles, CONFIG.replay_timeout in clk_core should be %0d or %0d",
+                       where, measured, effective, other));
+      end else begin
+        fail($sformatf("%s: replay after %0.1f cycles, CONFIG.replay_timeout in clk_core should be %0d",
+                       where, measured, effective));
+      end
     end else begin
-      $display("note: %s: replay time-out %0.1f cycles for %0d", where, measured, effective);
+      $display("note: %s: replay time-out %0.1f cycles for %0d", where, measured,
+               measured < effective - 3 || measured > effective + 24 ? other : effective);
     end
     wait_quiet();
   endtask

@@ -678,6 +678,7 @@
     idle_request_step();
     ack_series_step();
     replay_ack_step();
+    replay_single_ack_step();
     ack_inside_run_step();
     check_idle_status("link");
   endtask
@@ -749,6 +750,117 @@
       fail($sformatf("ACK-IN-REPLAY: case not reached: %0d host replays, no DIMM control flit watched during a replay",
                      dimm.host_replays - replays));
     end
+    ring_write(REG_CONFIG, CONFIG_RESET);
+    set_dimm_expectations();
+    traffic.read_percent = 50;
+    traffic.offer_percent = 30;
+    traffic.queue_limit = 2;
+  endtask
+
+  // Single DIMM control flits during host replays. The DIMM holds back its
+  // acknowledgement, so the host replays some 100 flits after every REPLAY_TIMEOUT, and
+  // during each replay the DIMM returns one held read credit in a normal control flit,
+  // then another some 80 cycles later. Each advance of the host's acknowledgement is
+  // then alone, and the DIMM model's rule 4 watch bounds it as in ACK-IN-REPLAY. The
+  // flits move by one cycle from one advance to the next, so that the acknowledgement
+  // falls due against both halves of the re-sent flits.
+  localparam int SINGLE_ADVANCES = 8;
+  localparam int SINGLE_UNACKED = 100;
+
+  task automatic replay_single_ack_step();
+    int armed;
+    int checks;
+    int waited;
+    int unacked;
+    int replays;
+    int offset;
+    int missed;
+    int quiet;
+    real earlier_worst;
+    wait_quiet();
+    ring_write(REG_CONFIG, config_value(1, 8, 512));
+    set_dimm_expectations();
+    cycles(400);
+
+    // one held read credit for each advance
+    dimm.hold_read_credits = 1;
+    dimm.read_credit_budget = 0;
+    for (int i = 0; i < SINGLE_ADVANCES; i++) begin
+      queue_read(7'(free_read_tag(0, 127)), traffic_addr(), 0, -1, 0);
+    end
+    wait_quiet();
+
+    // unacknowledged host flits under writes
+    armed = dimm.replay_watch_armed;
+    checks = dimm.replay_watch_checks;
+    earlier_worst = dimm.replay_watch_worst;
+    dimm.replay_watch_worst = 0.0;
+    traffic.read_percent = 0;
+    traffic.offer_percent = 100;
+    traffic.queue_limit = 4;
+    dimm.ack_freeze = 1;
+    traffic_on = 1;
+    waited = 0;
+    unacked = 0;
+    while (unacked < SINGLE_UNACKED && waited < 3000) begin
+      cycles(1);
+      waited++;
+      unacked = dimm.wire_max_seq < 0 ? 0 : (dimm.wire_max_seq - dimm.last_ack_sent) & 255;
+    end
+    traffic_on = 0;
+
+    // Writes left in the host may wait for the acknowledgement, so we wait only until the
+    // DIMM has nothing more to send but the held credits.
+    waited = 0;
+    quiet = 0;
+    while (quiet < 100 && waited < 3000) begin
+      cycles(1);
+      waited++;
+      quiet = dimm.responses.size() == 0 && !dimm.normal_ready() ? quiet + 1 : 0;
+    end
+    if (quiet < 100) begin
+      fail("ACK-IN-REPLAY-SINGLE: case not reached: the DIMM still had responses or credits to send after 3000 cycles");
+    end
+
+    // two advances in each replay, one cycle later each time
+    missed = 0;
+    for (int advance = 0; advance < SINGLE_ADVANCES; advance++) begin
+      if (advance % 2 == 0) begin
+        replays = dimm.host_replays;
+        waited = 0;
+        while (dimm.host_replays == replays && waited < 3000) begin
+          @(negedge clk_rxphy);
+          waited++;
+        end
+        offset = 0;
+      end
+      while (offset < 10 + 80 * (advance % 2) + advance) begin
+        @(negedge clk_rxphy);
+        offset++;
+      end
+      if (!dimm.host_resending) begin
+        missed++;
+        continue;
+      end
+      dimm.read_credit_budget = 1;
+      waited = 0;
+      while (dimm.read_credit_budget != 0 && waited < 100) begin
+        @(negedge clk_rxphy);
+        waited++;
+        offset++;
+      end
+    end
+    dimm.ack_freeze = 0;
+    dimm.hold_read_credits = 0;
+    wait_quiet();
+    $display("note: ACK-IN-REPLAY-SINGLE: %0d of %0d single DIMM control flits watched during host replays, acknowledged after %0.1f cycles at worst (bound %0d)",
+             dimm.replay_watch_checks - checks, SINGLE_ADVANCES, dimm.replay_watch_worst,
+             dimm.host_ack_interval + dimm.REPLAY_ACK_ALLOWANCE);
+    if (missed > 0 || dimm.replay_watch_armed - armed != SINGLE_ADVANCES) begin
+      fail($sformatf("ACK-IN-REPLAY-SINGLE: case not reached: %0d DIMM control flits came after the host's replay had ended, %0d of %0d watched",
+                     missed, dimm.replay_watch_armed - armed, SINGLE_ADVANCES));
+    end
+    dimm.replay_watch_worst = dimm.replay_watch_worst > earlier_worst ? dimm.replay_watch_worst : earlier_worst;
     ring_write(REG_CONFIG, CONFIG_RESET);
     set_dimm_expectations();
     traffic.read_percent = 50;
@@ -1341,21 +1453,37 @@
     set_dimm_expectations();
     check_timeout(90, "second of two back-to-back writes");
 
-    // A ring reset while the second of two writes waits for the first transfer. The
-    // ring-side registers take their reset values and no transfer follows the reset.
-    // All three writes carry one value, so the clk_core copy has it however far the
-    // transfers got before the reset.
-    ring_write(REG_CONFIG, config_value(1, 32, 260));
-    for (int i = 0; i < 2; i++) begin
-      ring_queue.push_back({RING_WRITE, NODE_ID, BENCH_NODE, REG_CONFIG, config_value(1, 32, 260)});
+    // A ring reset while the second of two writes waits for the first transfer, from 0 to
+    // 3 ring cycles after the second write entered. The ring-side registers take their
+    // reset values, and the clk_core copy must keep the value before the writes or take a
+    // written one. All of these have gating off and the reset value has it on, so at an
+    // idle block the fabric ready outputs must stay high throughout.
+    for (int delay = 0; delay < 4; delay++) begin
+      bit closed;
+      ring_write(REG_CONFIG, config_value(0, 20, 230));
+      wait_quiet();
+      ring_queue.push_back({RING_WRITE, NODE_ID, BENCH_NODE, REG_CONFIG, config_value(0, 20, 300)});
       ring_queue_id.push_back(0);
+      ring_queue.push_back({RING_WRITE, NODE_ID, BENCH_NODE, REG_CONFIG, config_value(0, 20, 230)});
+      ring_queue_id.push_back(0);
+      while (ring_queue.size() > 0) begin
+        @(negedge clk_ring);
+      end
+      repeat (delay) @(negedge clk_ring);
+      closed = 0;
+      fork
+        reset_ring(10, 0);
+        for (int i = 0; i < 8 * 12 + 400; i++) begin
+          @(negedge clk_core);
+          closed |= !fab_cmd_ready || !fab_wdat_ready;
+        end
+      join
+      if (closed) begin
+        fail($sformatf("CONFIG-RING-RESET: a ring reset %0d ring cycles after two back-to-back CONFIG writes closed the idle fabric ports, so the clk_core copy took CONFIG.gate = 1, which no write carried",
+                       delay));
+      end
+      check_timeout(230, $sformatf("CONFIG-RING-RESET: ring reset %0d ring cycles after two writes", delay), -1, 300);
     end
-    while (ring_queue.size() > 0) begin
-      @(negedge clk_ring);
-    end
-    reset_ring(10, 0);
-    repeat (10) @(negedge clk_ring);
-    check_timeout(260, "ring reset with a write waiting");
 
     // below 64 acts as 64; a short acknowledgement interval under traffic
     ring_write(REG_CONFIG, config_value(1, 4, 20));
@@ -1368,6 +1496,9 @@
     set_dimm_expectations();
     check_idle_status("config");
   endtask
+
+  // length of the clk_core reset in the status copy step, in clk_ring cycles of 8 clk_core cycles
+  localparam int STATUS_RESET_RING_CYCLES = 60;
 
   // Register ring: every register, pass-through, status copies
   task automatic test_ring();
@@ -1558,6 +1689,59 @@
         fail("STATUS never showed a replay in progress");
       end
       wait_quiet();
+    end
+
+    // Status copies through a long clk_core reset. Every count is nonzero first, and each
+    // read answered while clk_core is in reset must return the copy from before it.
+    begin
+      logic [31:0] copied [7];
+      int judged;
+      int wrong;
+      wait_quiet();
+      for (int index = REG_STATUS; index <= REG_ERROR_COUNT; index++) begin
+        status_read(6'(index), copied[index]);
+      end
+      if (copied[REG_STATUS][31:16] == 0 || copied[REG_LINK_ERRORS][15:0] == 0 ||
+          copied[REG_LINK_ERRORS][31:16] == 0 || copied[REG_ERROR_COUNT][31:16] == 0 ||
+          copied[REG_CREDITS] == 0 || copied[REG_READ_LATENCY] == 0) begin
+        fail($sformatf("STATUS-IN-CORE-RESET: case not reached: STATUS %h, CREDITS %h, LINK_ERRORS %h, READ_LATENCY %h, ERROR_COUNT %h",
+                       copied[REG_STATUS], copied[REG_CREDITS], copied[REG_LINK_ERRORS],
+                       copied[REG_READ_LATENCY], copied[REG_ERROR_COUNT]));
+      end
+      old_epoch = dimm.epoch;
+      judged = 0;
+      wrong = 0;
+      fork
+        reset_core(8 * STATUS_RESET_RING_CYCLES, 0);
+        begin
+          repeat (2) @(negedge clk_ring);
+          while (!rst_core_n) begin
+            for (int index = REG_STATUS; index <= REG_ERROR_COUNT && !rst_core_n; index++) begin
+              ring_read(6'(index), value);
+
+              // a response after the reset ended may carry a new copy
+              if (rst_core_n) begin
+                break;
+              end
+              judged++;
+              if (value != copied[index] && wrong < 4) begin
+                wrong++;
+                fail($sformatf("STATUS-IN-CORE-RESET: register %0d read %h during a clk_core reset, the copy before it was %h",
+                               index, value, copied[index]));
+              end
+            end
+          end
+        end
+      join
+      $display("note: STATUS-IN-CORE-RESET: %0d status reads answered during a clk_core reset of %0d ring cycles",
+               judged, STATUS_RESET_RING_CYCLES);
+      if (judged < 12) begin
+        fail($sformatf("STATUS-IN-CORE-RESET: only %0d status reads answered during the clk_core reset", judged));
+      end
+      wait_for_link(old_epoch);
+      expected_unknown = 0;
+      elara_reference::board.error_responses = 0;
+      elara_reference::board.error_addresses.delete();
     end
 
     // initialization answer lost: STATUS shows the link down, the host retries with a new token
