@@ -16,38 +16,42 @@ Releases
 
 | Release | Content signed off | Runs | Verdict | Date |
 |---|---|---|---|---|
-| 1.0 | commit `775cb5c`; `rtl/`, `tb/`, `constraints/` and `flow/` are unchanged since and locked | route-3, eco-3, signoff-4 | `SIGNOFF PASS elara_mc: 27 passed`, and the project's own checks passed | 2026-12-21 |
+| 1.0 | commit `775cb5c` | route-3, eco-3, signoff-4 | `SIGNOFF PASS elara_mc: 27 passed`, and the project's own checks passed | 2026-12-21 |
 | 1.1 | commit `89c4708`: release 1.0 with the ECO `ack_timer` in `eco/ack_timer/` and `signoff/elara_mc_ack_timer.toml` | ack_timer-5, signoff-6, release-1.1 | `SIGNOFF PASS elara_mc_ack_timer: 30 passed` and `SIGNOFF PASS elara_mc: 29 passed`, both with `--release`, from one `make -j2 signoff` in a clean checkout with an empty build folder (release-1.1), and the project's own checks passed on both final databases | 2026-12-22 |
 
-Release 1.1 is release 1.0 with one functional ECO, `ack_timer`, made on 1.0's routed
-database. It fixes review cases T1 and T2 (`doc/design_review.rst`): the framer's
-acknowledgement timer was held by the replay request and by each further DIMM control
-flit, so an owed control flit could leave later than `ACK_INTERVAL` and, on an idle link
-after a corrupted DIMM control flit, not at all. The frozen sources stay as released, so
-`make` rebuilds 1.0 as before. The RTL and bench changes are patches in `eco/ack_timer/`
-that `make eco-source` applies to a copy in `build/eco/ack_timer/src/`, the ECO stage is
-`eco/ack_timer/flow.mk` with its scripts, and the ECO has its own sign-off configuration,
-`signoff/elara_mc_ack_timer.toml`, with the same locked limits and a `[frozen]` table.
-Git tags are a convenience only; this table is the record of a release.
 
-![The framer's area after the ECO (run ack_timer-5): the ECO's cells in white beside the timer's registers, west of the first replay SRAM, with the delay cells of both ECOs](runs/ack_timer-5.png)
+Release 1.2 is a new layout, built by the flow from synthesis, of release 1.1's logic
+with six faults repaired. Its constraints, limits, floorplan and flow settings are those of
+release 1.1. `make signoff` builds and signs off release 1.2. An earlier release is rebuilt
+from its own commit by `make release RELEASE=1.0` or `RELEASE=1.1`, which extracts that
+commit into `build/releases/` and runs its own `make signoff` there. Git tags are a
+convenience only; this table is the record of a release.
 
-Release 1.1 is **signed off**. One `make -j2 signoff` in a clean clone of commit `89c4708`,
-with an empty build folder (run release-1.1, 3 h 30 min), rebuilt release 1.0 and the
-ECO from synthesis and ended with `SIGNOFF PASS elara_mc_ack_timer: 30 passed; not
-applicable: antenna, rebuilt, levels, faults` and `SIGNOFF PASS elara_mc: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, both under the release bars, and
-with the ECO's check, its register proof and the project's own checks of both final
-databases passing. The ECO's final database it built is byte for byte the one of
-signoff-6. Release 1.0's figures came out as recorded.
+| Fault of release 1.1 | Repair in release 1.2 | Testbench case |
+|---|---|---|
+| no fresh control flit while a replay re-sends its flits (rule 4 of Sending) | an owed acknowledge-only flit goes at the next flit boundary, also inside a re-sent run | `ACK-IN-REPLAY`, `+test=link` |
+| an acknowledge-only flit inside a DIMM run taken as a link error (receiving rule 3) | the run's CRC chain goes back to where it stood before the flit | `ACK-ONLY-IN-RUN`, `+test=link` |
+| the acknowledge-only fill stopped with a read outstanding (rule 5) | the fill follows the reads released and the writes done | `FILL-READ-RETRY`, `FILL-UNKNOWN-TAG`, `+test=latency` |
+| no fill while rule 2 holds the next control flit back (rule 5) | the fill goes then, also ahead of a held closing control flit | `FILL-RULE2`, `FILL-RULE2-CLOSE`, `+test=latency` |
+| `READ_LATENCY` wrapped at 65,536 cycles | each read tag counts the turnovers of the cycle count, and the register saturates | `READ-LATENCY-SAT`, `+test=latency` |
+| a reset's asynchronous assertion could tear the `CONFIG` copy and the status copies | the copies' load enables see each reset through two plain stages in the loading clock | `make reset-enables` (structural) |
+
+The records are run faults-1.2 (each case failing on release 1.1's RTL and passing on
+release 1.2's) and the release run. The ECO `ack_timer` of release 1.1 stays in
+`eco/ack_timer/` with `signoff/elara_mc_ack_timer.toml`, outside the build and CI. Its
+scripts and patches run at commit `89c4708`, where `make eco-flow` and `make signoff` use
+them, and `eco/ack_timer/t1_frozen.sh` at commit `e86b666` (`make eco-t1-frozen`). On
+release 1.2's sources the patches no longer apply, because `rtl/` and `tb/` hold them
+already.
+
+Release 1.2 is not signed off yet: its release run (one `make signoff` in a clean clone
+with an empty build folder) is under way, and its figures are not in the table below.
 
 Targets
 -------
 
-The 1.0 column is run signoff-4 and route-3 after eco-3, as released; run release-1.1
-rebuilt it and gave the same sign-off figures. The 1.1 column is run release-1.1 (the
-`signoff` command with the release bars, the ECO's check and the project's checks of the
-ECO's final database) and run ack_timer-5 for the ECO's own extraction.
+The 1.0 column is run signoff-4 and route-3 after eco-3. The 1.1 column is run release-1.1
+(and ack_timer-5 for the ECO's own extraction).
 
 | Target | Limit | 1.0 | 1.1 |
 |---|---|---|---|
@@ -86,47 +90,22 @@ ECO's final database) and run ack_timer-5 for the ECO's own extraction.
 Sign-off timing is the `signoff` command's own, on the routed and extracted layout. The
 clock report figures are the project's own (`make clock-report`), on the final database
 with extracted parasitics read back into the timer; its text for SS, FF and TT is kept in
-`runs/clock_report.*.txt` (release 1.0) and `runs/ack_timer/clock_report.*.txt`
-(release 1.1), each naming its database by path and hash.
+`runs/clock_report.*.txt` (release 1.0) and `runs/ack_timer/clock_report.*.txt` (release
+1.1), each naming its database by path and hash.
 
 What is open:
 
-* four mutant survivors, 7, 8 and 29 (all) and 91 (control), which no test that the specification allows can catch. Mutant 90 of release 1.0, which led to cases T1 and T2, is proved equivalent on 1.1's RTL.
-* the bench checks the TX line-data rate against 85% of the 1:1 ceiling (13,056 MB/s), where the plan states 90% (13,824 MB/s); the measured 14,073 MB/s meets both.
-* review findings F3, F4, F7, F8 and F9 of the floorplan and clock change (`doc/design_review.rst`), which the closure did not need and the ECO does not touch.
-* every timing, power and drop figure on a path through an SRAM rests on the kit's typical-only SRAM views, and the SRAMs are empty cells in the GDS.
-* the ECO's third-round plan session prints a setup WNS of -1423.6 ps in its closing summary after its swaps, while its per-corner path list, a fresh session and the ECO's check all read +17.7 ps (ack_timer-5). The cause was not found; only the check's and sign-off's figures are used.
-* release 1.0 keeps cases T1 and T2: both fail in `+test=link` on its RTL (run t1-frozen, `make eco-t1-frozen`), and its hold slack (+3.4 ps) leaves no room for the 4 to 6 ps by which a flat chip timing reads hold inside a block worse.
+* the release run of release 1.2.
 
-RTL freeze and ECOs
--------------------
+Sources and layout
+------------------
 
-The RTL was frozen at commit `b0befdb`, after the change for review cases C5 and C7 and
-the queue depth of 12, and release 1.0 was built from it. Since release 1.0 the released
-`rtl/`, `tb/`, `constraints/` and `flow/` are locked and stay as released, so that `make`
-rebuilds release 1.0's database. The outline of the first freeze is kept: die
-385.56 x 84.24 um, core 383.40 x 82.08 um (31,469 um2), with the ten SRAMs where
-`flow/floorplan.tcl` places them.
-
-A later change is an ECO in a folder of its own under `eco/`. Its RTL and bench changes
-are patches that `make` applies to a copy of the frozen sources, its stage works on the
-routed database of the release before it, and it has its own sign-off configuration that
-includes the same locked limits and a `[frozen]` table. The ECO `ack_timer` is the only
-one so far:
-
-| File | Contents |
-|---|---|
-| `eco/ack_timer/rtl.patch` | the timer's enable in `rtl/elara_tx_framer.sv` |
-| `eco/ack_timer/tb.patch` | the T1 and T2 cases at the end of `+test=link` |
-| `eco/ack_timer/t1_frozen.sh` | the ECO's bench around the frozen RTL (or `RTL_DIR`), `+test=link`: passes only when case T1 fails |
-| `eco/ack_timer/source.mk` | `make eco-source`: the patched copy in `build/eco/ack_timer/src/` |
-| `eco/ack_timer/design.json` | the design file of the patched copy |
-| `eco/ack_timer/flow.mk` | the ECO stage: synthesis by the frozen script, the register proof, the cones, three rounds of repair, fill and GDS |
-| `eco/ack_timer/cone.py`, `netlist_json.tcl` | the changed registers' cones, with the release's equal nets reused |
-| `eco/ack_timer/cut.py`, `registers.tcl` | the proof that exactly the eight `ack_timer` bits change |
-| `eco/ack_timer/plan.tcl`, `edit.tcl`, `check.tcl`, `settings.tcl` | the first two rounds' plan, edit and route, and the check, with the release ECO's procedures |
-| `eco/ack_timer/speed.tcl` | the third round: threshold-voltage swaps for slew and setup, without routing |
-| `signoff/elara_mc_ack_timer.toml` | the ECO's sign-off configuration |
+The RTL was frozen at commit `b0befdb` for release 1.0, and release 1.1 changed it only
+by the ECO `ack_timer` on 1.0's routed database. Release 1.2 takes its repairs in `rtl/`,
+`tb/` and `flow/` directly, and its layout is a new run. `constraints/`, the locked limits
+(`signoff/elara_mc.limits.toml`) and the pending list stay as released. The outline of the
+first freeze is kept: die 385.56 x 84.24 um, core 383.40 x 82.08 um (31,469 um2), with the
+ten SRAMs where `flow/floorplan.tcl` places them.
 
 Documents
 ---------
@@ -136,7 +115,7 @@ Documents
 | `doc/plan.rst` | design plan: units, memories, clocks, the trunk as built, floorplan, power, sizes by unit and budgets |
 | `doc/interface.rst` | interface specification: ports, flit formats, link rules, registers, resets |
 | `doc/design_review.rst` | review tables of the plan, of the link change, of the floorplan and clock change, and the cases found by mutants |
-| `doc/integration.rst` | integration notes for the chip team: views, pins, clocks, resets, scan, power, release 1.1, open items |
+| `doc/integration.rst` | integration notes for the chip team: views, pins, clocks, resets, scan, power, releases 1.1 and 1.2, open items |
 | `model/README.rst` | the Murphi models of the link and of the schedule-and-pack pipeline |
 | `runs/runs.rst` | table of runs and a record of each run that decided something |
 
@@ -146,8 +125,8 @@ Tools
 The project needs these tools on the path, as the chip machine image provides them:
 `signoff` (the sign-off command; only its SIGNOFF PASS signs the block off), Yosys with
 `read_slang` and `yosys-abc`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, `patch`, and `rumur` (Debian
-package) for `make model`. Debian packages that CI uses are installed by
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, `git` for `make release`, and
+`rumur` (Debian package) for `make model`. Debian packages that CI uses are installed by
 `scripts/ci_install.sh`.
 
 Running
@@ -155,34 +134,29 @@ Running
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command: sign-off lock, design, bench, coverage and mutants of release 1.0 and of the ECO; the flow through placement; early sign-off on the placed database; the floorplan and scan check; the four-state reset simulation |
+| `bash .ci/run` | the CI test command: sign-off lock, design, bench, coverage and mutants; the flow through placement; early sign-off on the placed database; the floorplan and scan check; the four-state reset simulation; the reset enable check |
 | `make place` | synthesis, floorplan, taps, power grid, scan flops and placement into `build/flow/`, with the flow check |
 | `make groute` | clock trunk and trees, scan chains along the trees, timing repair in both modes at SS and FF, global routing with repair |
-| `make gds` | detailed routing, the ECO on the routed database (`ECO=0` leaves it out), fill, the final database and netlist, and the GDS of release 1.0 |
-| `make eco-source` | the patched copy of the sources for the ECO `ack_timer` |
-| `make eco-flow` | the ECO `ack_timer` from 1.0's routed database to its GDS in `build/eco/ack_timer/`, with its timing check and register proof |
-| `make signoff` | release 1.0 and the ECO to GDS, `signoff run --release` on both configurations, and the project's own checks on both final databases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make -j2` runs the two sign-off halves side by side once the ECO's GDS is built |
-| `make signoff-1.0`, `make signoff-ack_timer` | one half of `make signoff` |
-| `make project-checks CHECK_DIR=...` | clock report, gate enables, scan shift simulation, reset simulation, cell report and floorplan check of one final database |
+| `make gds` | detailed routing, the ECO stage on the routed database (`ECO=0` leaves it out), fill, the final database and netlist, and the GDS |
+| `make signoff` | the flow to GDS, `signoff run --release`, and the project's own checks on the final database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release RELEASE=1.0` or `1.1` | an earlier release rebuilt and signed off from its own commit in `build/releases/` (hours, outside CI) |
+| `make project-checks CHECK_DIR=...` | clock report, gate enables, scan shift simulation, reset simulation, reset enable check, cell report and floorplan check of one final database |
 | `make clock-report` | per-region insertion, skew, register boxes, trunk cells, segments, gate enables, port registers and the gating share, at SS, FF and TT |
 | `make gate-enables` | setup and hold at each regional gate's enable, both modes, SS and FF, on the final netlist |
-| `make views` | the hand-off views into `build/views/`, each read back by the tool that consumes it; `VIEWS_BUILD=build/eco/ack_timer VIEWS_DIR=build/views/ack_timer` for the ECO's |
+| `make views` | the hand-off views into `build/views/`, each read back by the tool that consumes it |
 | `make scan-sim` | scan shift simulation through every chain of the final netlist |
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
 | `make reset-sim` | four-state reset simulation in Icarus (`RESET_SIM_RTL` names the RTL folder) |
+| `make reset-enables` | every register whose load enable an asynchronously asserted reset can reach without clearing it, against `signoff/reset_enables.txt` (`RTL_DIR` names another RTL folder) |
+| `scripts/bench_rtl.sh` | the design file's testbench (`-p` the probe bench) around the RTL of any folder (`RTL_DIR`), with Verilator |
 | `make cell-report DB=...` | cells by kind and SLVT share of a database against the 35% limit |
 | `make unit-sizes` | cells, flops and area by unit from a hierarchical synthesis |
 | `make picture DB=... PNG=...` | the layout picture of a database (`HIGHLIGHT` picks out cells by name, `WINDOW` crops) |
-| `make feed-points` | the IR feed points under the bump sites, for the sign-off configurations |
-| `make eco-t1-frozen` | the ECO's bench around the frozen RTL in `+test=link` (Verilator, about four minutes, outside CI): passes only when review case T1 fails |
+| `make feed-points` | the IR feed points under the bump sites, for the sign-off configuration |
 | `make model`, `make model-old` | the Murphi models (outside CI, about seven minutes), and the old rules of review cases C5 and T1, each of which must fail |
 
 Thread counts are pinned: `THREADS=8` for the stages and `ROUTE_THREADS=14` for detailed
-routing are the defaults, and they gave the recorded runs. Detailed routing peaked at
-33.5 GB with 14 threads (eco-3), and the ECO's routing at 34.2 GB (ack_timer-4). The
-largest process of the release run `make -j2 signoff` peaked at 35.3 GB (release-1.1);
-`make signoff` starts release 1.0's sign-off only after the ECO's GDS, so that no
-sign-off run shares the machine with that routing.
+routing are the defaults, and they gave the recorded runs. Detailed routing peaked at 33.5 GB with 14 threads (eco-3).
 
 `build/` is a scratch folder; on a development machine it is best a link to a folder
 outside the checkout.
