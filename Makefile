@@ -132,18 +132,31 @@ $(FLOW_BUILD)/10_groute.odb: $(STAMPS)/groute $(FLOW_BUILD)/9_timing.odb
 
 route: $(FLOW_BUILD)/11_route.odb
 $(FLOW_BUILD)/11_route.odb: $(STAMPS)/route $(FLOW_BUILD)/10_groute.odb
+	rm -f $(FLOW_BUILD)/12_eco.access_pins
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
 	  -log $(FLOW_BUILD)/11_route.log flow/route.tcl > /dev/null
 
 # The ECO repairs the hold that is left on extracted parasitics: a plan in
-# each mode, the edit of the routed database, and a check in each mode.
+# each mode, the edit of the routed database, and a check in each mode. The
+# edit's detailed route can stop with DRT-1231 on a pin beside the new cells
+# whose net it was not given. Those pins go into 12_eco.access_pins, which
+# belongs to the routed database, and the edit is tried again with their nets
+# routed too.
 eco: $(FLOW_BUILD)/12_eco.odb
 $(FLOW_BUILD)/12_eco.odb: $(STAMPS)/eco $(FLOW_BUILD)/11_route.odb
 	for mode in func shift; do \
 	  ECO_PHASE=plan ECO_MODE=$$mode $(OPENROAD_RUN) -log $(FLOW_BUILD)/12_eco.plan.$$mode.log flow/eco.tcl > /dev/null || exit 1; \
 	done
-	ECO_PHASE=edit THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
-	  -log $(FLOW_BUILD)/12_eco.log flow/eco.tcl > /dev/null
+	@for attempt in 1 2 3; do \
+	  echo "ECO edit, try $$attempt"; \
+	  if ECO_PHASE=edit THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit \
+	       -log $(FLOW_BUILD)/12_eco.log flow/eco.tcl > /dev/null; then break; fi; \
+	  cp $(FLOW_BUILD)/12_eco.log $(FLOW_BUILD)/12_eco.try$$attempt.log; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_BUILD)/12_eco.log | sed 's/.* Pin //'); \
+	  if [ -z "$$pins" ] || [ $$attempt -eq 3 ]; then echo "ECO edit failed (log $(FLOW_BUILD)/12_eco.try$$attempt.log)"; exit 1; fi; \
+	  echo "$$pins" >> $(FLOW_BUILD)/12_eco.access_pins; \
+	  echo "ECO edit: pins without an access point, their nets routed again:" $$pins; \
+	done
 	for mode in func shift; do \
 	  ECO_PHASE=check ECO_MODE=$$mode $(OPENROAD_RUN) -log $(FLOW_BUILD)/12_eco.check.$$mode.log flow/eco.tcl > /dev/null || exit 1; \
 	  grep -E "^(After the ECO|ECO CHECK)" $(FLOW_BUILD)/12_eco.check.$$mode.log; \

@@ -353,6 +353,26 @@ if {$phase eq "plan"} {
     check_placement
     global_connect
 
+    # A pin that the router found without an access point in an earlier try
+    # (DRT-1231, on untouched nets beside the edits) has its net routed again too.
+    if {[file exists $out_dir/12_eco.access_pins]} {
+      set channel [open $out_dir/12_eco.access_pins]
+      foreach pin [split [string trim [read $channel]] "\n"] {
+        set pin [string trim $pin]
+        if {$pin eq ""} continue
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+          set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "ECO: pin $pin of an earlier routing try is not in the database"
+        }
+        dict set touched [[$iterm getNet] getName] 1
+        puts "ECO: net [[$iterm getNet] getName] routed again for pin $pin"
+      }
+      close $channel
+    }
+
     # Every net whose pins changed loses its wires and is routed again.
     foreach name [dict keys $touched] {
       set wire [[$block findNet $name] getWire]
