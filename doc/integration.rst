@@ -17,10 +17,37 @@ and signoff-4 (the whole ``signoff run`` before and after eco-3), all recorded i
 ``runs/runs.rst``. Those runs used the current RTL, with a command queue of 12 entries
 and the fixes for review cases C5 and C7, and the current flow and power grid.
 
-Release 1.1 adds one functional ECO (section Release 1.1) and is signed off: one
+Release 1.2 repairs six faults of release 1.1 and is not signed off yet (section
+Release 1.2). Release 1.1 adds one functional ECO (section Release 1.1) and is signed off: one
 ``make -j2 signoff`` in a clean checkout of its commit (run release-1.1) rebuilt release
 1.0 and the ECO and ended with SIGNOFF PASS under the release bars for both sign-off
 configurations, and the project's own checks passed on both final databases.
+
+Release 1.2
+-----------
+
+Release 1.2 repairs six faults of release 1.1's logic and is a new layout from synthesis,
+with the same ports, floorplan, constraints and limits. It is **not signed off** yet: the
+routed database misses hold by 8.4 ps, and the ECO stage that repairs that hold stopped in
+its detailed route (run release-1.2, and the README's list of open items). Until it is,
+the block to integrate is release 1.1, which the rest of these notes describe. The
+behaviour that changes with release 1.2 is in the interface specification:
+
+* an acknowledge-only flit that rule 4 of Sending owes during a replay, or while rule 2
+  holds back a run's closing control flit, goes at the next flit boundary, also inside a
+  run (section Flit kinds), and the receiver keeps an acknowledge-only flit inside a run
+  out of the run's CRC (Receiving, rule 3);
+* the acknowledge-only fill of rule 5 follows the reads released and the writes done, and
+  the TX bus is idle for fewer than 8 cycles in a row while anything is outstanding;
+* ``READ_LATENCY`` saturates at 65,535 (section Register map);
+* the load enables of the ``CONFIG`` and status copies see each reset through two plain
+  stages in the loading clock, so a reset during a transfer leaves a copy at its old value
+  or its new one (sections Resets and Crossing to ``clk_core``). The crossing table below
+  gives this row as release 1.2 builds it.
+
+Every view of release 1.2 will be new, because the layout is a new run. Its pins and
+outline come from the same floorplan script, but no view of release 1.2 has been built or
+compared with release 1.1's.
 
 Release 1.1
 -----------

@@ -9,7 +9,7 @@ returns read data and write completions. It is one flat ASAP7 block, `elara_mc`,
 800 MHz (SS, 0.63 V, 100 C) with ten SRAMs and four asynchronous clocks, and the processor
 places sixteen copies.
 
-![elara_mc after routing (run route-3): the ten SRAMs, the cells coloured by clock region, the clk_core trunk in yellow and the four regional gates as diamonds](runs/route-3.png)
+![elara_mc after routing (run release-1.2, routed, before its ECO stage): the ten SRAMs, the cells coloured by clock region, the clk_core trunk in yellow and the four regional gates as diamonds](runs/release-1.2.png)
 
 Releases
 --------
@@ -18,11 +18,11 @@ Releases
 |---|---|---|---|---|
 | 1.0 | commit `775cb5c` | route-3, eco-3, signoff-4 | `SIGNOFF PASS elara_mc: 27 passed`, and the project's own checks passed | 2026-12-21 |
 | 1.1 | commit `89c4708`: release 1.0 with the ECO `ack_timer` in `eco/ack_timer/` and `signoff/elara_mc_ack_timer.toml` | ack_timer-5, signoff-6, release-1.1 | `SIGNOFF PASS elara_mc_ack_timer: 30 passed` and `SIGNOFF PASS elara_mc: 29 passed`, both with `--release`, from one `make -j2 signoff` in a clean checkout with an empty build folder (release-1.1), and the project's own checks passed on both final databases | 2026-12-22 |
-
+| 1.2 | not signed off: commit `9d5b04a` builds it, and its ECO stage stops in detailed routing | release-1.2 (in `runs/runs.rst`) | `SIGNOFF FAIL elara_mc: 26 passed; failed: slack, record` on the routed database without its ECO stage: hold -6.5 ps at FF, which the ECO stage is there to repair (see below) | -- |
 
 Release 1.2 is a new layout, built by the flow from synthesis, of release 1.1's logic
 with six faults repaired. Its constraints, limits, floorplan and flow settings are those of
-release 1.1. `make signoff` builds and signs off release 1.2. An earlier release is rebuilt
+release 1.1. `make signoff` builds release 1.2 and runs its sign-off. An earlier release is rebuilt
 from its own commit by `make release RELEASE=1.0` or `RELEASE=1.1`, which extracts that
 commit into `build/releases/` and runs its own `make signoff` there. Git tags are a
 convenience only; this table is the record of a release.
@@ -44,58 +44,71 @@ them, and `eco/ack_timer/t1_frozen.sh` at commit `e86b666` (`make eco-t1-frozen`
 release 1.2's sources the patches no longer apply, because `rtl/` and `tb/` hold them
 already.
 
-Release 1.2 is not signed off yet: its release run (one `make signoff` in a clean clone
-with an empty build folder) is under way, and its figures are not in the table below.
+Release 1.2 is **not signed off**. Its release run (release-1.2), one `make signoff` in a
+clean clone with an empty build folder, ran synthesis through detailed routing without a
+fault: setup +2.2 ps and hold -8.4 ps (TNS -92.5 ps) on the ECO stage's extraction of the
+routed database, no routing violation and no global-route overflow. The ECO stage, which
+repairs that hold by 101 threshold-voltage swaps and 11 delay cells, stopped in its own
+detailed route four times: with `DRT-1231` (a pin without an access point) on scan-enable
+pins of flops that the ECO does not touch, and, once those pins' nets were routed again,
+with `DRT-0206` (a connectivity error) after a clean route. The stage now retries with the
+pins' nets (commit `9d5b04a`), which was not enough. The hold miss stands in
+`signoff/pending` with its figure and cause. Sign-off of the routed database as it stands, without the ECO stage (`make signoff ECO=0` in the same clone), ended `SIGNOFF FAIL elara_mc (not signed off): 26 passed; failed: slack, record`: hold at FF misses by 6.5 ps on 23 endpoints in `func` and 25 in `shift` (1.3 ps at TT), setup passes by 2.1 ps, and the record check fails because `runs/signoff.csv` still holds release 1.1's figures. Every other check passed, among them gate-level simulation, equivalence, crossings, DRC, LVS, the static drop and the clocks.
 
 Targets
 -------
 
-The 1.0 column is run signoff-4 and route-3 after eco-3. The 1.1 column is run release-1.1
-(and ack_timer-5 for the ECO's own extraction).
+The 1.1 column is run release-1.1 (and ack_timer-5 for the ECO's own extraction); release
+1.0's figures are in runs signoff-4 and eco-3. The 1.2 column is run release-1.2 on the routed
+database without its ECO stage, which is not signed off.
 
-| Target | Limit | 1.0 | 1.1 |
+| Target | Limit | 1.1 | 1.2 |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | WNS 0 or better | +17.7 ps at the worst, every mode and corner | +17.7 ps at the worst, release 1.0's own path; the timer's cone +23.0 ps at the worst; ECO check, and +17.7 ps (17.696) in release-1.1 |
-| Hold at SS and FF, `func` and `shift` | 0 or better; the ECO's own target +6 ps | +3.4 ps at the worst (`fab_wdat_mask[14]` at FF) | +8.1 ps at FF, +14.7 ps at SS, both modes, ECO check; +8.1 ps at FF in release-1.1 (+15.4 ps at SS) |
-| Slew, capacitance | Liberty (320 ps) | worst 285.2 ps; capacitance 11.3 fF against 23.0 fF | no pin over its limit, ECO check; electrical pass in release-1.1 |
-| `clk_core` insertion | at most 350 ps | 336.2 ps at SS, 213.8 ps at FF, extracted | 335.9 ps at SS, 213.8 ps at FF, extracted (clock report) |
-| `clk_core` skew | at most 80 ps | 69.1 ps at SS, 43.0 ps at FF, extracted | 68.9 ps at SS, 43.0 ps at FF, extracted (clock report) |
-| PHY clock insertion and skew | 350 ps, 80 ps | `clk_txphy` 174.1 and 20.8 ps, `clk_rxphy` 196.9 and 14.4 ps at SS | `clk_txphy` 174.1 and 20.8 ps, `clk_rxphy` 196.9 and 14.4 ps at SS |
-| Port registers against their clock's mean | within 62.5 ps | `clk_core` -24.6 to +25.8 ps at SS | `clk_core` -24.6 to +25.9 ps at SS |
-| `clk_core` flops behind a regional gate | at least 85% | 98.3% (14,051 of 14,293) | 98.3% (14,051 of 14,293) |
-| Regional gate enables at SS and FF | slack 0 or better | worst setup +692.0 ps, hold +141.8 ps | worst setup +691.9 ps, hold +141.8 ps |
-| Worst clock-pin slew | 60 ps at TT | 54.5 ps (`clk_txphy`) | 54.5 ps (`clk_txphy`) |
-| Scan shift through every chain | no mismatch | pass, 16 chains, 17,239 stages | pass, 16 chains, 17,239 stages |
-| SLVT share | at most 35% | 3.4% of 87,025 cells | 3.4% of 87,078 cells |
-| Starting utilization | 52% | 51.3% at the floorplan, 55.3% placed | unchanged (same floorplan and placement) |
-| Static IR drop | 3% per rail | VDD 2.34%, VSS 1.31% | VDD 2.34% (16.4 mV), release-1.1 |
-| Power | within the specification | 83.75 mW in the workload run at TT | 83.75 mW, release-1.1 |
-| `tx_mbps`, `rx_mbps` | at least 25,600 | 25,600 and 25,600 | 25,600 and 25,600 (ECO function checks) |
-| Line-data rate, 1:1 mix (own limit) | at least 13,824 MB/s | TX 14,073, RX 13,987 MB/s | TX 14,073, RX 13,987 MB/s (ECO function checks) |
-| Accept to TX FIFO | at most 8 cycles | worst 8 of 8 at the reference points, 11.18 of 14 at the pins | same |
-| RX FIFO to read data | at most 6 cycles | worst 6 of 6 at the reference points, 9.59 of 12 at the pins | same |
-| Owed control flit (rule 4 of Sending) | within `ACK_INTERVAL` | fails: no request in 2,000 cycles on an idle link (T1), 54.8 cycles for 50 after a series (T2) | 39.8 cycles for 50 in both cases, `+test=link` |
-| Placed cells | about 48,000 | 87,025 after the tree, repair and ECO (82,433 placed, 83,607 at synthesis) | 87,078: 79 added (27 cone cells, 3 buffers, 49 delay cells) and 26 swept |
-| Coverage | 90% of lines and branches | 100% and 99.1% | 100% and 99.1% (ECO function checks) |
-| Mutants | 85% of all, 70% of control | 27 of 30 (26 by the main bench alone) and 18 of 20 | 27 of 30 (26 by the main bench alone) and 19 of 20; mutant 90 proved equivalent |
-| Protocol models | no error | no error (link_errors 5.59 M states) | no error with the acknowledgement timer (link_errors 8.04 M states, link_reset 1.51 M, link_resend 4.28 M, pipeline 0.56 M); the old timer rule fails in nine steps |
-| Four-state reset simulation | no unknown control output | pass | pass, on the patched RTL |
-| Gate-level simulation | every run, random and all-ones starts | 24 of 24 on both netlists | 24 of 24 runs pass on the new synthesis and the final netlist, release-1.1 |
-| Equivalence | final netlist against synthesis and the RTL | both pass | both pass, the final netlist against the new synthesis and the patched RTL (12 of 53,586 points on random cycles), release-1.1 |
-| Frozen layout | ports, pins, pin order, outline, clock tree, placement kept | not applicable | pass: 79 cells added, 26 removed (the listed exceptions), 87 resized, none moved, 159 nets rerouted |
-| Detailed routing | no violation | 0 violations (route-3, eco-3) | 0 violations, 124 nets rerouted in 14 minutes (ack_timer-4) |
-| DRC | no class beyond a stock block's | pass | pass, release-1.1 |
-| LVS, parasitics, routing, crossings, placement, grid, clocks | pass | pass | pass, release-1.1 |
+| Setup at SS, 5% OCV, both modes | WNS 0 or better | +17.7 ps at the worst | +2.2 ps on the routed database (ECO stage's extraction, `func`) |
+| Hold at SS and FF, `func` and `shift` | 0 or better | +8.1 ps at FF, +15.4 ps at SS | **missed**: -8.4 ps, TNS -92.5 ps on the routed database; the ECO stage that repairs it fails (pending) |
+| Slew, capacitance | Liberty (320 ps) | no pin over its limit | pass: worst slew 314.4 ps at SS, capacitance 11.2 fF against 23.0 fF |
+| `clk_core` insertion | at most 350 ps | 335.9 ps at SS, 213.8 ps at FF, extracted | 342.8 ps at SS, 230.5 ps at FF, extracted (clock report) |
+| `clk_core` skew | at most 80 ps | 68.9 ps at SS, 43.0 ps at FF, extracted | 72.7 ps at SS, 57.2 ps at FF, extracted (clock report) |
+| PHY clock insertion and skew | 350 ps, 80 ps | `clk_txphy` 174.1 and 20.8 ps, `clk_rxphy` 196.9 and 14.4 ps at SS | `clk_txphy` 168.5 and 19.0 ps, `clk_rxphy` 195.8 and 10.6 ps at SS |
+| Port registers against their clock's mean | within 62.5 ps | `clk_core` -24.6 to +25.9 ps at SS | `clk_core` -20.0 to +46.7 ps at SS |
+| `clk_core` flops behind a regional gate | at least 85% | 98.3% (14,051 of 14,293) | 98.3% (14,339 of 14,587) |
+| Regional gate enables at SS and FF | slack 0 or better | worst setup +691.9 ps, hold +141.8 ps | worst setup +708.0 ps, hold +155.1 ps |
+| Worst clock-pin slew | 60 ps at TT | 54.5 ps (`clk_txphy`) | 53.1 ps (`clk_txphy`) |
+| Scan shift through every chain | no mismatch | pass, 16 chains, 17,239 stages | pass, 16 chains, 17,537 stages |
+| SLVT share | at most 35% | 3.4% of 87,078 cells | 3.5% at placement (84,029 cells) and 3.6% of 88,630 cells on the routed database |
+| Starting utilization | 52% | 51.3% at the floorplan, 55.3% placed | 56.0% placed, same floorplan and core |
+| Static IR drop | 3% per rail | VDD 2.34% (16.4 mV) | VDD 2.33% (16.3 mV), VSS 1.34% |
+| Power | within the specification | 83.75 mW in the workload run at TT | 84.30 mW in the workload run at TT |
+| `tx_mbps`, `rx_mbps` | at least 25,600 | 25,600 and 25,600 | 25,600 and 25,600 (CI's sign-off function checks of `7c842ad`) |
+| Line-data rate, 1:1 mix | at least 13,824 MB/s (the plan's 90%) | TX 14,073, RX 13,987 MB/s, checked against 85% | TX 14,073, RX 13,987 MB/s, checked against 90% (13,824 MB/s) |
+| Owed control flit (rule 4 of Sending) | within `ACK_INTERVAL` | 39.8 cycles for 50 on an idle link; 174.8 cycles for 40 during a replay (fault) | 15.8 cycles for 40 during a replay, 16.8 for isolated advances, `+test=link` (faults-1.2) |
+| Bus idle with work outstanding (rule 5) | fewer than 8 cycles | up to 974 cycles (faults) | fewer than 8 in every run |
+| Placed cells | about 48,000 | 87,078 | 88,630 on the routed database (84,029 placed before the tree, 85,044 at synthesis) |
+| Coverage | 90% of lines and branches | 100% and 99.1% | 99.8% and 98.9% |
+| Mutants | 85% of all, 70% of control | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 (survivors 7, 8 and 91) |
+| Protocol models | no error | no error | release 1.1's models, not run again (the rules they model did not change; they leave out the new acknowledge-only exceptions) |
+| Four-state reset simulation | no unknown control output | pass | pass (CI) |
+| Reset enable check (own) | no unlisted register | not run (fails on its RTL) | pass, 9 registers allowed with reasons |
+| Gate-level simulation, equivalence, DRC, LVS, crossings | pass | pass, release-1.1 | gate-level 24 of 24, equivalence, DRC, LVS, crossings, routing, grid, clocks, electrical and power pass on the unrepaired routed database (release-1.2) |
 
 Sign-off timing is the `signoff` command's own, on the routed and extracted layout. The
 clock report figures are the project's own (`make clock-report`), on the final database
 with extracted parasitics read back into the timer; its text for SS, FF and TT is kept in
-`runs/clock_report.*.txt` (release 1.0) and `runs/ack_timer/clock_report.*.txt` (release
-1.1), each naming its database by path and hash.
+`runs/release-1.2/clock_report.*.txt` (release 1.2's routed database without its ECO stage),
+each naming its database by path and hash; release 1.1's are in `runs/ack_timer/`.
 
 What is open:
 
-* the release run of release 1.2.
+* release 1.2 is not signed off: the ECO stage's detailed route stops with `DRT-1231` or `DRT-0206` (run release-1.2), so the routed database's hold miss of -8.4 ps is not repaired. Its cause in the router was not found. Attempts so far: the route again with the nets of the pins that `DRT-1231` named (twice; the second ended in `DRT-0206`), and a site of padding around the new cells (`DRT-1231` again on the same two pins). Not tried: routing every net of the swapped cells, and destroying every signal wire while keeping the guides, which the router help reports took 20 minutes on a smaller block.
+* release 1.2's release run has not been made in one `make signoff` end to end: the clone ran from synthesis to the ECO stage at commit `b4a1ea6` and `7c842ad` (which differ in the testbench only), and the ECO stage's retries and the sign-off of the unrepaired layout ran there after commit `9d5b04a`, with every earlier stage reused because its inputs were unchanged in content.
+* mutant survivors 7, 8 (all) and 91 (control), which no test that the specification allows can catch.
+* review findings F3, F4, F7, F8 and F9 of the floorplan and clock change (`doc/design_review.rst`).
+* every timing, power and drop figure on a path through an SRAM rests on the kit's typical-only SRAM views, and the SRAMs are empty cells in the GDS.
+* the link model leaves out the two acknowledge-only exceptions of release 1.2 (`model/README.rst`); a version with the replay exception ran past its five minutes.
+* `ACK_INTERVAL` of 8 and below acts as 8 by the framer's design, but no test checks the owed flit behind a packer run of three data flits at those values, where by reading it can come about a cycle late.
+* the reset enable check is structural: it does not judge metastability, and the three single-flop handshake registers on its allow list rest on their written reasons. By reasoning, a status sample taken at the edge where a `clk_core` reset arrives can hold counters half cleared; it is never sent, because a sample is sent only two cycles later with no reset seen.
+* the testbench cases for rule 4 during a replay and for rule 2 hold back the DIMM model's acknowledgement, which a DIMM under rule 3 would not do; the bench runs only at `QUEUE_DEPTH` 12.
+* release 1.0 keeps review cases T1 and T2 and its hold slack of +3.4 ps, and release 1.1 the six faults above.
 
 Sources and layout
 ------------------
@@ -156,7 +169,7 @@ Running
 | `make model`, `make model-old` | the Murphi models (outside CI, about seven minutes), and the old rules of review cases C5 and T1, each of which must fail |
 
 Thread counts are pinned: `THREADS=8` for the stages and `ROUTE_THREADS=14` for detailed
-routing are the defaults, and they gave the recorded runs. Detailed routing peaked at 33.5 GB with 14 threads (eco-3).
+routing are the defaults, and they gave the recorded runs. Detailed routing peaked at 32.6 GB with 14 threads (release-1.2).
 
 `build/` is a scratch folder; on a development machine it is best a link to a folder
 outside the checkout.
