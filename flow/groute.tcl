@@ -9,8 +9,6 @@ suppress_message STA 1212
 suppress_message STA 1111
 foreach lib [concat [cell_libs SS] $macro_libs] { read_liberty -corner ss $lib }
 foreach lib [concat [cell_libs FF] $macro_libs] { read_liberty -corner ff $lib }
-set ::clock_tree_built 1
-read_sdc $flow_root/constraints/elara_mc.func.sdc
 set_routing_rc
 set_dont_use $dont_use_cells
 
@@ -21,7 +19,10 @@ global_route -congestion_report_file $out_dir/10_groute.congestion.rpt -allow_co
 # so that a kit that has them is repaired here.
 check_antennas
 
+# The SDC follows the parasitics, with the port margin, which the figures
+# of this stage include.
 estimate_parasitics -global_routing
+read_stage_sdc func 1
 report_figures "Global route"
 foreach corner {ss ff} {
   puts "Corner $corner:"

@@ -165,6 +165,12 @@ set cap_margin_percent 10
 # between two flops of one clock leaf has only 10 to 17 ps of hold slack at FF
 # (run chains-1), so a 15 ps margin buffered one scan hop in ten.
 set hold_margin_ps 10
+# Input ports get more: the functional repairs read the SDC with every
+# input's minimum delay this much lower. In release-1.2's routed database
+# the port paths read 1 to 8 ps less hold slack at sign-off than on
+# global-route parasitics, where flop-to-flop paths lost no more than the
+# hold margin.
+set port_hold_margin_ps 10
 
 # ECO on the routed database
 # Its extraction read hold within 3 ps of sign-off's in run eco-1, so it
@@ -378,6 +384,35 @@ proc bit_order {a b} {
   if {$a_bit eq ""} { set a_bit -1 }
   if {$b_bit eq ""} { set b_bit -1 }
   return [expr {$a_bit - $b_bit}]
+}
+
+# The SDC of a mode, read after the parasitics
+# Its port budgets count from the register nearest the clock's mean arrival,
+# which the SDC picks when it is read. Picked without wires, in release-1.2's
+# global route, it hid input hold misses of up to 8 ps at FF that the routed
+# database then showed. With a margin, the functional repairs read a copy in
+# the build folder whose input minimum delays are port_hold_margin_ps lower.
+proc read_stage_sdc {mode {port_margin 0}} {
+  global flow_root out_dir port_hold_margin_ps
+  set sdc $flow_root/constraints/elara_mc.$mode.sdc
+  if {$port_margin} {
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    set expected [regexp -all -line {^\s*set_input_delay\s.*\s-min\s} $text]
+    set changed [regsub -all -line {^(\s*set_input_delay\s.*\s-min)\s+0(\s.*)$} $text \
+      "\\1 -$port_hold_margin_ps\\2" text]
+    if {$changed == 0 || $changed != $expected} {
+      error "read_stage_sdc: $changed of $expected input minimum delays of $sdc are 0 and lowered"
+    }
+    set sdc $out_dir/repair.$mode.sdc
+    set channel [open $sdc w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "SDC $sdc: $changed input minimum delays lowered by $port_hold_margin_ps ps"
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
 }
 
 proc checkpoint {name} {

@@ -19,8 +19,6 @@ suppress_message STA 1212
 suppress_message STA 1111
 foreach lib [concat [cell_libs SS] $macro_libs] { read_liberty -corner ss $lib }
 foreach lib [concat [cell_libs FF] $macro_libs] { read_liberty -corner ff $lib }
-set ::clock_tree_built 1
-read_sdc $flow_root/constraints/elara_mc.$timing_mode.sdc
 set_routing_rc
 set_dont_use $dont_use_cells
 
@@ -31,7 +29,11 @@ proc report_corner_figures {} {
   }
 }
 
+# The SDC follows the parasitics, so that the port budgets' reference
+# register is picked with wires; the functional mode reads it with the port
+# margin, which its figures below include.
 estimate_parasitics -placement
+read_stage_sdc $timing_mode [expr {$timing_mode eq "func"}]
 report_figures "After the tree"
 report_corner_figures
 
