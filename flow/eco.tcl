@@ -104,6 +104,28 @@ proc slower_flavour {master} {
   return [expr {$flavour eq "SL" ? "${stem}L" : "${stem}R"}]
 }
 
+proc faster_flavour {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} { return "" }
+  return [expr {$flavour eq "R" ? "${stem}L" : "${stem}SL"}]
+}
+
+proc setup_slack {pin} {
+  return [get_property $pin slack_max]
+}
+
+proc short_setup_endpoints {margin} {
+  set short [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {![dict exists $short $pin] || $slack < [dict get $short $pin]} {
+      dict set short $pin $slack
+    }
+  }
+  return $short
+}
+
 # insert_buffer appends a number to the names it is given, so the new cell
 # is found as the driver of its endpoint. The timer drops the extracted wires
 # of a net whose pins change, which made the other loads of a scan enable
@@ -194,6 +216,57 @@ if {$phase eq "plan"} {
       lappend edits [list resize $name $cell]
       incr resizes
       puts [format "ECO: %s from %s to %s, worst slew on its net %.1f ps against %.1f ps" $name $master $cell $worst $limit]
+    }
+  }
+
+  # Setup swaps
+  # The routed wires can take a path's setup slack under the margin that the
+  # global-route repair left (run release-1.2: the worst clk_core path lost
+  # 18 ps from global route to extraction). Each endpoint under the setup
+  # margin has the cells of its worst path, from the endpoint back to its
+  # launching register, go one flavour faster while it stays under. A swap is
+  # taken back when it does not help, or when it takes the worst hold slack
+  # through the cell under the hold margin, or under where it stood. Like the
+  # hold swaps, it leaves every routed wire as it is. These come first, so
+  # that the hold swaps below see them and keep the setup margin.
+  set setup_swaps 0
+  if {$mode eq "func"} {
+    for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+      set swapped 0
+      dict for {endpoint slack} [short_setup_endpoints $eco_setup_margin_ps] {
+        set path_end [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+        set start [get_property $path_end startpoint]
+        foreach pin [lrange [[$path_end path] pins] 1 end] {
+          set iterm [sta::sta_to_db_pin $pin]
+          if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            set faster [faster_flavour $master]
+            while {$faster ne "" && [setup_slack $endpoint] < $eco_setup_margin_ps} {
+              set before [setup_slack $endpoint]
+              set input_hold [lindex [cell_slacks $name] 1]
+              replace_cell $name $faster
+              set hold [lindex [cell_slacks $name] 1]
+              if {[setup_slack $endpoint] <= $before || $hold < min($input_hold, $eco_hold_margin_ps)} {
+                replace_cell $name $master
+                break
+              }
+              lappend edits [list swap $name $faster]
+              incr swapped
+              set master $faster
+              set faster [faster_flavour $master]
+            }
+          }
+          if {$pin eq $start || [setup_slack $endpoint] >= $eco_setup_margin_ps} break
+        }
+      }
+      puts "ECO: setup swap pass $pass in $mode, $swapped cells one flavour faster"
+      incr setup_swaps $swapped
+      if {!$swapped} break
+    }
+    dict for {endpoint slack} [short_setup_endpoints [expr {$eco_setup_margin_ps - 0.001}]] {
+      puts [format "ECO: %s stays at %.1f ps of setup slack, short of the margin" [get_full_name $endpoint] [setup_slack $endpoint]]
     }
   }
 
@@ -288,7 +361,7 @@ if {$phase eq "plan"} {
   dict for {endpoint slack} $left {
     puts [format "ECO: %s stays at %.1f ps, short of the margin" [get_full_name $endpoint] [hold_slack $endpoint]]
   }
-  puts "ECO: $resizes resized buffers, $swaps swaps and [llength $delays] delay cells in $mode, [llength $edits] edits in all, [dict size $left] endpoints still under the margin"
+  puts "ECO: $resizes resized buffers, $setup_swaps setup swaps, $swaps hold swaps and [llength $delays] delay cells in $mode, [llength $edits] edits in all, [dict size $left] endpoints still under the hold margin"
   report_figures "Planned, $mode"
   report_corner_figures
 
