@@ -17,8 +17,8 @@ and signoff-4 (the whole ``signoff run`` before and after eco-3), all recorded i
 ``runs/runs.rst``. Those runs used the current RTL, with a command queue of 12 entries
 and the fixes for review cases C5 and C7, and the current flow and power grid.
 
-Release 1.2 repairs six faults of release 1.1 and is not signed off yet (section
-Release 1.2). Release 1.1 adds one functional ECO (section Release 1.1) and is signed off: one
+Release 1.2 repairs six faults of release 1.1 and is signed off by the ``signoff``
+command, with one project clock target missed (section Release 1.2). Release 1.1 adds one functional ECO (section Release 1.1) and is signed off: one
 ``make -j2 signoff`` in a clean checkout of its commit (run release-1.1) rebuilt release
 1.0 and the ECO and ended with SIGNOFF PASS under the release bars for both sign-off
 configurations, and the project's own checks passed on both final databases.
@@ -27,11 +27,18 @@ Release 1.2
 -----------
 
 Release 1.2 repairs six faults of release 1.1's logic and is a new layout from synthesis,
-with the same ports, floorplan, constraints and limits. It is **not signed off** yet: the
-routed database misses hold by 8.4 ps, and the ECO stage that repairs that hold stopped in
-its detailed route (run release-1.2, and the README's list of open items). Until it is,
-the block to integrate is release 1.1, which the rest of these notes describe. The
-behaviour that changes with release 1.2 is in the interface specification:
+with the same ports, floorplan, constraints and limits. Its final database (run
+release-1.2b) passed the ``signoff`` command: ``SIGNOFF PASS elara_mc: 27 passed`` in the
+run that wrote its record, with setup +11.4 ps at SS and hold +5.6 ps at FF, and
+``SIGNOFF PASS elara_mc: 28 passed`` under the release bars. The project's clock report misses one target:
+``clk_core`` insertion is 353.7 ps at SS against 350 ps, on one branch of the ``rxreturn``
+tree, with skew 79.3 ps against 80 ps (``signoff/pending``). A top that balances its
+``clk_core`` against the block's insertion should take 353.7 ps at SS, 236.9 ps at FF and
+277.6 ps at TT, from the clock report in ``runs/release-1.2b/``. Hold at FF is +5.6 ps,
+so the block should also be timed flat. The rest of these notes describe release 1.1
+where they give figures; release 1.2's are in the README's Targets table and run
+release-1.2b. The behaviour that changes with release 1.2 is in the interface
+specification:
 
 * an acknowledge-only flit that rule 4 of Sending owes during a replay, or while rule 2
   holds back a run's closing control flit, goes at the next flit boundary, also inside a
@@ -45,9 +52,8 @@ behaviour that changes with release 1.2 is in the interface specification:
   or its new one (sections Resets and Crossing to ``clk_core``). The crossing table below
   gives this row as release 1.2 builds it.
 
-Every view of release 1.2 will be new, because the layout is a new run. Its pins and
-outline come from the same floorplan script, but no view of release 1.2 has been built or
-compared with release 1.1's.
+Every view of release 1.2 is new, because the layout is a new run. Its pins and outline
+come from the same floorplan script. ``make -j2 views`` in run release-1.2b's clone built every view from its final database and read each back (``VIEWS CHECK PASS`` for both netlists and the timing views; the Liberty models give ``clk_core`` insertion 317.3 ps at SS and 216.9 ps at FF). They were not compared with release 1.1's.
 
 Release 1.1
 -----------

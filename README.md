@@ -9,7 +9,7 @@ returns read data and write completions. It is one flat ASAP7 block, `elara_mc`,
 800 MHz (SS, 0.63 V, 100 C) with ten SRAMs and four asynchronous clocks, and the processor
 places sixteen copies.
 
-![elara_mc after routing (run release-1.2, routed, before its ECO stage): the ten SRAMs, the cells coloured by clock region, the clk_core trunk in yellow and the four regional gates as diamonds](runs/release-1.2.png)
+![elara_mc, release 1.2 (run release-1.2b, final database): the ten SRAMs, the cells coloured by clock region, the clk_core trunk in yellow and the four regional gates as diamonds](runs/release-1.2b.png)
 
 Releases
 --------
@@ -18,11 +18,12 @@ Releases
 |---|---|---|---|---|
 | 1.0 | commit `775cb5c` | route-3, eco-3, signoff-4 | `SIGNOFF PASS elara_mc: 27 passed`, and the project's own checks passed | 2026-12-21 |
 | 1.1 | commit `89c4708`: release 1.0 with the ECO `ack_timer` in `eco/ack_timer/` and `signoff/elara_mc_ack_timer.toml` | ack_timer-5, signoff-6, release-1.1 | `SIGNOFF PASS elara_mc_ack_timer: 30 passed` and `SIGNOFF PASS elara_mc: 29 passed`, both with `--release`, from one `make -j2 signoff` in a clean checkout with an empty build folder (release-1.1), and the project's own checks passed on both final databases | 2026-12-22 |
-| 1.2 | not signed off: commit `9d5b04a` builds it, and its ECO stage stops in detailed routing | release-1.2 (in `runs/runs.rst`) | `SIGNOFF FAIL elara_mc: 26 passed; failed: slack, record` on the routed database without its ECO stage: hold -6.5 ps at FF, which the ECO stage is there to repair (see below) | -- |
+| 1.2 | commit `30b7299` from synthesis to the GDS, with the record of commit `082ac36` | release-1.2b (in `runs/runs.rst`) | `SIGNOFF PASS elara_mc: 27 passed` (with `--record`) and `SIGNOFF PASS elara_mc: 28 passed` with `--release`, on the final database of one `make signoff` in a clean clone with an empty build folder; the project's clock report misses the `clk_core` insertion target at SS by 3.7 ps (listed in `signoff/pending`), and every other project check passed | 2026-12-23 |
 
 Release 1.2 is a new layout, built by the flow from synthesis, of release 1.1's logic
-with six faults repaired. Its constraints, limits, floorplan and flow settings are those of
-release 1.1. `make signoff` builds release 1.2 and runs its sign-off. An earlier release is rebuilt
+with six faults repaired. Its constraints, limits and floorplan are those of release 1.1;
+its flow reads the SDC after the parasitics in the timing repairs, with a port hold
+margin, and its ECO stage also repairs setup by swaps (see below). `make signoff` builds release 1.2 and runs its sign-off. An earlier release is rebuilt
 from its own commit by `make release RELEASE=1.0` or `RELEASE=1.1`, which extracts that
 commit into `build/releases/` and runs its own `make signoff` there. Git tags are a
 convenience only; this table is the record of a release.
@@ -44,63 +45,90 @@ them, and `eco/ack_timer/t1_frozen.sh` at commit `e86b666` (`make eco-t1-frozen`
 release 1.2's sources the patches no longer apply, because `rtl/` and `tb/` hold them
 already.
 
-Release 1.2 is **not signed off**. Its release run (release-1.2), one `make signoff` in a
-clean clone with an empty build folder, ran synthesis through detailed routing without a
-fault: setup +2.2 ps and hold -8.4 ps (TNS -92.5 ps) on the ECO stage's extraction of the
-routed database, no routing violation and no global-route overflow. The ECO stage, which
-repairs that hold by 101 threshold-voltage swaps and 11 delay cells, stopped in its own
-detailed route four times: with `DRT-1231` (a pin without an access point) on scan-enable
-pins of flops that the ECO does not touch, and, once those pins' nets were routed again,
-with `DRT-0206` (a connectivity error) after a clean route. The stage now retries with the
-pins' nets (commit `9d5b04a`), which was not enough. The hold miss stands in
-`signoff/pending` with its figure and cause. Sign-off of the routed database as it stands, without the ECO stage (`make signoff ECO=0` in the same clone), ended `SIGNOFF FAIL elara_mc (not signed off): 26 passed; failed: slack, record`: hold at FF misses by 6.5 ps on 23 endpoints in `func` and 25 in `shift` (1.3 ps at TT), setup passes by 2.1 ps, and the record check fails because `runs/signoff.csv` still holds release 1.1's figures. Every other check passed, among them gate-level simulation, equivalence, crossings, DRC, LVS, the static drop and the clocks.
+Release 1.2 is signed off by the `signoff` command, and misses one of the project's own
+clock targets. Its release run (release-1.2b) was one `make signoff
+SIGNOFF_FLAGS="--release --record"` in a clean clone of commit `30b7299` with an empty
+build folder and an empty HOME. It built synthesis through the GDS in 1 h 44 min without
+a fault: detailed routing ended with 0 violations, and the ECO stage's extraction read
+setup +11.4 ps and hold -2.2 ps (TNS -9.0 ps) on the routed database, which the ECO
+stage repaired by 34 threshold-voltage swaps, with no new cell and no rerouting (hold
++5.1 ps, `ECO CHECK PASS` in both modes). The `signoff` step of that make stopped at
+once, because the command refuses `--record` together with `--release`
+(`SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of
+your own`); the project's checks then ran on the final database. Sign-off was then run
+twice on the same final database in the same clone, with no flow stage run again:
+`signoff run --record` ended `SIGNOFF PASS elara_mc: 27 passed` (setup +11.4 ps at SS,
+hold +5.6 ps at FF) and wrote `runs/signoff.csv`, which commit `082ac36` carries; the
+clone then moved to `2897260` (the record and `signoff/pending` only) for `signoff run
+--release`, which ended `SIGNOFF PASS elara_mc: 28 passed`. So release 1.2 was built by one `make signoff`,
+but its sign-off verdict comes from two runs of the command after it, not from that make.
+
+The two flow changes that closed hold are in commit `6986ae6` (runs port-1 and eco-4).
+The timing and global-route stages read the SDC before their parasitics, so the port
+budgets' reference register was picked without wires and every input path read up to
+10 ps more hold slack than it has; sign-off of release-1.2 then failed hold at those
+inputs. Both stages now read the SDC after the parasitics, and their functional repairs
+read a copy whose input minimum delays are 10 ps lower. The ECO stage also swaps cells to
+a faster flavour where setup is under its 5 ps margin (commit `30b7299`); release-1.2b
+needed none.
+
+The project's clock report fails at SS: `clk_core` insertion is 353.7 ps against 350 ps
+(skew 79.3 ps against 80 passes), on one branch of the `rxreturn` tree. Its mid buffer
+drives leaf buffers about 80 um away, beside the scheduler, where placement put 67 of
+the region's port and run registers. FF and TT pass. It stands in `signoff/pending` with
+its figure and cause; it was not repaired, because no route-free repair of the branch was
+tried before the release run ended. Release-1.2's earlier database read 342.8 ps on the
+same tree; the 931 hold buffers that the port margin added moved the routed clock wires.
 
 Targets
 -------
 
 The 1.1 column is run release-1.1 (and ack_timer-5 for the ECO's own extraction); release
-1.0's figures are in runs signoff-4 and eco-3. The 1.2 column is run release-1.2 on the routed
-database without its ECO stage, which is not signed off.
+1.0's figures are in runs signoff-4 and eco-3. The 1.2 column is run release-1.2b on its
+final database: the `signoff` command's figures from its `--record` run, and the project's
+checks from its `make signoff`.
 
 | Target | Limit | 1.1 | 1.2 |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | WNS 0 or better | +17.7 ps at the worst | +2.2 ps on the routed database (ECO stage's extraction, `func`) |
-| Hold at SS and FF, `func` and `shift` | 0 or better | +8.1 ps at FF, +15.4 ps at SS | **missed**: -8.4 ps, TNS -92.5 ps on the routed database; the ECO stage that repairs it fails (pending) |
-| Slew, capacitance | Liberty (320 ps) | no pin over its limit | pass: worst slew 314.4 ps at SS, capacitance 11.2 fF against 23.0 fF |
-| `clk_core` insertion | at most 350 ps | 335.9 ps at SS, 213.8 ps at FF, extracted | 342.8 ps at SS, 230.5 ps at FF, extracted (clock report) |
-| `clk_core` skew | at most 80 ps | 68.9 ps at SS, 43.0 ps at FF, extracted | 72.7 ps at SS, 57.2 ps at FF, extracted (clock report) |
-| PHY clock insertion and skew | 350 ps, 80 ps | `clk_txphy` 174.1 and 20.8 ps, `clk_rxphy` 196.9 and 14.4 ps at SS | `clk_txphy` 168.5 and 19.0 ps, `clk_rxphy` 195.8 and 10.6 ps at SS |
-| Port registers against their clock's mean | within 62.5 ps | `clk_core` -24.6 to +25.9 ps at SS | `clk_core` -20.0 to +46.7 ps at SS |
+| Setup at SS, 5% OCV, both modes | WNS 0 or better | +17.7 ps at the worst | +11.4 ps at the worst (`u_return.drain_entry[0]_reg` to `u_return.run_addr[30]_reg`) |
+| Hold at SS and FF, `func` and `shift` | 0 or better | +8.1 ps at FF, +15.4 ps at SS | +5.6 ps at FF, +16.0 ps at TT, +30.5 ps at SS |
+| Slew, capacitance | Liberty (320 ps) | no pin over its limit | no pin over: worst slew 296.0 ps at SS, capacitance 11.9 fF against 23.0 fF |
+| `clk_core` insertion | at most 350 ps | 335.9 ps at SS, 213.8 ps at FF, extracted | **missed**: 353.7 ps at SS (one `rxreturn` branch; pending), 236.9 ps at FF, 277.6 ps at TT, extracted |
+| `clk_core` skew | at most 80 ps | 68.9 ps at SS, 43.0 ps at FF, extracted | 79.3 ps at SS, 64.0 ps at FF, extracted |
+| PHY clock insertion and skew | 350 ps, 80 ps | `clk_txphy` 174.1 and 20.8 ps, `clk_rxphy` 196.9 and 14.4 ps at SS | `clk_txphy` 166.9 and 17.0 ps, `clk_rxphy` 195.7 and 11.1 ps at SS |
+| Port registers against their clock's mean | within 62.5 ps | `clk_core` -24.6 to +25.9 ps at SS | `clk_core` -16.8 to +56.1 ps at SS |
 | `clk_core` flops behind a regional gate | at least 85% | 98.3% (14,051 of 14,293) | 98.3% (14,339 of 14,587) |
-| Regional gate enables at SS and FF | slack 0 or better | worst setup +691.9 ps, hold +141.8 ps | worst setup +708.0 ps, hold +155.1 ps |
-| Worst clock-pin slew | 60 ps at TT | 54.5 ps (`clk_txphy`) | 53.1 ps (`clk_txphy`) |
+| Regional gate enables at SS and FF | slack 0 or better | worst setup +691.9 ps, hold +141.8 ps | worst setup +704.2 ps, hold +153.5 ps |
+| Worst clock-pin slew | 60 ps at TT | 54.5 ps (`clk_txphy`) | 47.2 ps (`clk_txphy`) |
 | Scan shift through every chain | no mismatch | pass, 16 chains, 17,239 stages | pass, 16 chains, 17,537 stages |
-| SLVT share | at most 35% | 3.4% of 87,078 cells | 3.5% at placement (84,029 cells) and 3.6% of 88,630 cells on the routed database |
-| Starting utilization | 52% | 51.3% at the floorplan, 55.3% placed | 56.0% placed, same floorplan and core |
-| Static IR drop | 3% per rail | VDD 2.34% (16.4 mV) | VDD 2.33% (16.3 mV), VSS 1.34% |
-| Power | within the specification | 83.75 mW in the workload run at TT | 84.30 mW in the workload run at TT |
-| `tx_mbps`, `rx_mbps` | at least 25,600 | 25,600 and 25,600 | 25,600 and 25,600 (CI's sign-off function checks of `7c842ad`) |
+| SLVT share | at most 35% | 3.4% of 87,078 cells | 3.5% at placement (84,029 cells) and 3.6% of 89,558 cells on the final database |
+| Starting utilization | 52% | 51.3% at the floorplan, 55.3% placed | 51.9% at the floorplan, 56.0% placed, same floorplan and core |
+| Static IR drop | 3% per rail | VDD 2.34% (16.4 mV) | VDD 2.33% (16.3 mV), VSS 1.37% |
+| Power | within the specification | 83.75 mW in the workload run at TT | 84.44 mW in the workload run at TT |
+| `tx_mbps`, `rx_mbps` | at least 25,600 | 25,600 and 25,600 | 25,600 and 25,600 |
 | Line-data rate, 1:1 mix | at least 13,824 MB/s (the plan's 90%) | TX 14,073, RX 13,987 MB/s, checked against 85% | TX 14,073, RX 13,987 MB/s, checked against 90% (13,824 MB/s) |
 | Owed control flit (rule 4 of Sending) | within `ACK_INTERVAL` | 39.8 cycles for 50 on an idle link; 174.8 cycles for 40 during a replay (fault) | 15.8 cycles for 40 during a replay, 16.8 for isolated advances, `+test=link` (faults-1.2) |
 | Bus idle with work outstanding (rule 5) | fewer than 8 cycles | up to 974 cycles (faults) | fewer than 8 in every run |
-| Placed cells | about 48,000 | 87,078 | 88,630 on the routed database (84,029 placed before the tree, 85,044 at synthesis) |
+| Placed cells | about 48,000 | 87,078 | 89,558 on the final database (84,029 placed before the tree, 85,044 at synthesis) |
 | Coverage | 90% of lines and branches | 100% and 99.1% | 99.8% and 98.9% |
 | Mutants | 85% of all, 70% of control | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 (survivors 7, 8 and 91) |
 | Protocol models | no error | no error | release 1.1's models, not run again (the rules they model did not change; they leave out the new acknowledge-only exceptions) |
 | Four-state reset simulation | no unknown control output | pass | pass (CI) |
 | Reset enable check (own) | no unlisted register | not run (fails on its RTL) | pass, 9 registers allowed with reasons |
-| Gate-level simulation, equivalence, DRC, LVS, crossings | pass | pass, release-1.1 | gate-level 24 of 24, equivalence, DRC, LVS, crossings, routing, grid, clocks, electrical and power pass on the unrepaired routed database (release-1.2) |
+| Gate-level simulation, equivalence, DRC, LVS, crossings | pass | pass, release-1.1 | pass, release-1.2b (gate-level 24 of 24) |
 
 Sign-off timing is the `signoff` command's own, on the routed and extracted layout. The
 clock report figures are the project's own (`make clock-report`), on the final database
 with extracted parasitics read back into the timer; its text for SS, FF and TT is kept in
-`runs/release-1.2/clock_report.*.txt` (release 1.2's routed database without its ECO stage),
-each naming its database by path and hash; release 1.1's are in `runs/ack_timer/`.
+`runs/release-1.2b/clock_report.*.txt` (release 1.2's final database), each naming its
+database by path and hash; release 1.1's are in `runs/ack_timer/`.
 
 What is open:
 
-* release 1.2 is not signed off: the ECO stage's detailed route stops with `DRT-1231` or `DRT-0206` (run release-1.2), so the routed database's hold miss of -8.4 ps is not repaired. Its cause in the router was not found. Attempts so far: the route again with the nets of the pins that `DRT-1231` named (twice; the second ended in `DRT-0206`), and a site of padding around the new cells (`DRT-1231` again on the same two pins). Not tried: routing every net of the swapped cells, and destroying every signal wire while keeping the guides, which the router help reports took 20 minutes on a smaller block.
-* release 1.2's release run has not been made in one `make signoff` end to end: the clone ran from synthesis to the ECO stage at commit `b4a1ea6` and `7c842ad` (which differ in the testbench only), and the ECO stage's retries and the sign-off of the unrepaired layout ran there after commit `9d5b04a`, with every earlier stage reused because its inputs were unchanged in content.
+* the `clk_core` insertion of release 1.2 at SS, 353.7 ps against 350 ps, on one branch of the `rxreturn` tree (`signoff/pending`, and above). Not tried: faster clock buffers on that branch, leaves fed nearer the gate, or placement that keeps those registers nearer their gate.
+* release 1.2's sign-off verdict comes from two `signoff run`s after its `make signoff`, because the command writes the record only in a run of its own; no `make signoff` from commit `2897260` with the record in place has been run end to end.
+* release 1.2's hold margin at FF is +5.6 ps, and a flat timing of the chip can read hold inside a block a few picoseconds worse than the block alone.
+* the ECO stage's detailed route after new cells stopped with `DRT-1231` and `DRT-0206` in run release-1.2, and its cause was not found; release 1.2 needed no new cell, so that route did not run.
 * mutant survivors 7, 8 (all) and 91 (control), which no test that the specification allows can catch.
 * review findings F3, F4, F7, F8 and F9 of the floorplan and clock change (`doc/design_review.rst`).
 * every timing, power and drop figure on a path through an SRAM rests on the kit's typical-only SRAM views, and the SRAMs are empty cells in the GDS.
@@ -115,8 +143,9 @@ Sources and layout
 
 The RTL was frozen at commit `b0befdb` for release 1.0, and release 1.1 changed it only
 by the ECO `ack_timer` on 1.0's routed database. Release 1.2 takes its repairs in `rtl/`,
-`tb/` and `flow/` directly, and its layout is a new run. `constraints/`, the locked limits
-(`signoff/elara_mc.limits.toml`) and the pending list stay as released. The outline of the
+`tb/` and `flow/` directly, and its layout is a new run. `constraints/` and the locked limits
+(`signoff/elara_mc.limits.toml`) stay as released; `signoff/pending` holds one row, the
+project's own clock insertion miss of release 1.2. The outline of the
 first freeze is kept: die 385.56 x 84.24 um, core 383.40 x 82.08 um (31,469 um2), with the
 ten SRAMs where `flow/floorplan.tcl` places them.
 
@@ -151,7 +180,7 @@ Running
 | `make place` | synthesis, floorplan, taps, power grid, scan flops and placement into `build/flow/`, with the flow check |
 | `make groute` | clock trunk and trees, scan chains along the trees, timing repair in both modes at SS and FF, global routing with repair |
 | `make gds` | detailed routing, the ECO stage on the routed database (`ECO=0` leaves it out), fill, the final database and netlist, and the GDS |
-| `make signoff` | the flow to GDS, `signoff run --release`, and the project's own checks on the final database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, `signoff run --release`, and the project's own checks on the final database; `SIGNOFF_FLAGS=--record` in place of `--release` renews `runs/signoff.csv` (the command refuses the two together) |
 | `make release RELEASE=1.0` or `1.1` | an earlier release rebuilt and signed off from its own commit in `build/releases/` (hours, outside CI) |
 | `make project-checks CHECK_DIR=...` | clock report, gate enables, scan shift simulation, reset simulation, reset enable check, cell report and floorplan check of one final database |
 | `make clock-report` | per-region insertion, skew, register boxes, trunk cells, segments, gate enables, port registers and the gating share, at SS, FF and TT |
