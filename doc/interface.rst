@@ -305,13 +305,13 @@ initialization (2)            link start after a ``clk_core`` reset, see `Initia
 acknowledge-only (3)          carries an acknowledgement and replay request alone
 ============================  =================================================================
 
-Acknowledge-only flits are sent only between runs, with two exceptions. An
-acknowledge-only flit that rule 4 of `Sending`_ owes during a replay is sent at the next
-flit boundary, also inside a re-sent run. While rule 2 of `Sending`_ holds back the normal
-control flit that closes a run, the host sends acknowledge-only flits after the run's last
-data flit as rules 4 and 5 ask. A replay flit is sent at the next flit boundary, also inside a run,
-and after a ``clk_core`` reset an initialization flit can follow a run that the reset cut
-short.
+Acknowledge-only flits are sent only between runs, with two exceptions. An acknowledge-only
+flit that rule 4 of `Sending`_ owes during a replay, or as it ends, is sent at the next
+flit boundary, also inside a re-sent run or the run that the replay leaves to be completed.
+While rule 2 of `Sending`_ holds back the normal control flit that closes a run, the host
+sends acknowledge-only flits after the run's last data flit as rules 4 and 5 ask. A replay
+flit is sent at the next flit boundary, also inside a run, and after a ``clk_core`` reset
+an initialization flit can follow a run that the reset cut short.
 
 CRC
 ~~~
