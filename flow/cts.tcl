@@ -418,6 +418,81 @@ foreach root $tree_nets {
   }
 }
 
+# Leaf feeds
+# The sinks are split by count, so a mid buffer can serve two clusters of
+# registers far apart and sit between them: in run release-1.2b one sat at
+# x 210 um and drove leaves at x 128 to 132 um, whose registers were the
+# block's latest (the mid buffer's wire cost them about 45 ps). A leaf buffer,
+# or a leaf's outlier buffer, that lies farther than the reach from its mid
+# buffer moves to the nearest mid buffer of its region, if that one is nearer
+# and drives fewer than the cap. Every mid buffer whose loads changed then
+# moves to the centre of its loads, or goes if it has none left.
+set feed_reach 40.0
+set feed_cap [expr {$tree_fanout + $tree_fanout / 2}]
+proc buffer_xy {inst} {
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  return [list [um $x] [um $y]]
+}
+proc load_count {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+foreach region {ingress sched txframe rxreturn} {
+  set mids {}
+  foreach inst [$block getInsts] {
+    if {[string match clk_${region}_mid_*_buffer [$inst getName]]} { lappend mids $inst }
+  }
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clk_${region}_leaf_*_buffer $name]} continue
+    set input [$inst findITerm A]
+    set own [[driver_of [$input getNet]] getInst]
+    if {[lsearch -exact $mids $own] < 0} continue
+    lassign [buffer_xy $inst] x y
+    lassign [buffer_xy $own] own_x own_y
+    set own_distance [expr {abs($x - $own_x) + abs($y - $own_y)}]
+    if {$own_distance <= $feed_reach} continue
+    set best ""
+    set best_distance $own_distance
+    foreach mid $mids {
+      if {$mid eq $own} continue
+      if {[load_count [[$mid findITerm Y] getNet]] >= $feed_cap} continue
+      lassign [buffer_xy $mid] mid_x mid_y
+      set distance [expr {abs($x - $mid_x) + abs($y - $mid_y)}]
+      if {$distance < $best_distance} {
+        set best $mid
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    $input disconnect
+    $input connect [[$best findITerm Y] getNet]
+    dict set changed [$own getName] 1
+    dict set changed [$best getName] 1
+    puts [format "Leaf feed %s: from %s (%.1f um) to %s (%.1f um)" $name [$own getName] $own_distance \
+      [$best getName] $best_distance]
+  }
+  foreach name [dict keys $changed] {
+    set mid [$block findInst $name]
+    set loads {}
+    foreach iterm [[[$mid findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [um $x] [um $y]]
+    }
+    if {[llength $loads] == 0} {
+      set output [[$mid findITerm Y] getNet]
+      odb::dbInst_destroy $mid
+      odb::dbNet_destroy $output
+      puts "Mid buffer $name: no loads left, removed"
+      continue
+    }
+    lassign [centre $loads] x y
+    place_at $mid $x $y
+    puts [format "Mid buffer %s: %d loads, moved to the centre of its loads at (%.1f, %.1f) um" $name [llength $loads] $x $y]
+  }
+}
+
 # Ungated branch padding
 # Each ungated branch has few sinks and so a shallow tree. Buffers go in
 # ahead of it until its registers see the clock with the gated ones.
