@@ -17,8 +17,9 @@ and signoff-4 (the whole ``signoff run`` before and after eco-3), all recorded i
 ``runs/runs.rst``. Those runs used the current RTL, with a command queue of 12 entries
 and the fixes for review cases C5 and C7, and the current flow and power grid.
 
-Release 1.2 repairs six faults of release 1.1 and is signed off by the ``signoff``
-command, with one project clock target missed (section Release 1.2). Release 1.1 adds one functional ECO (section Release 1.1) and is signed off: one
+Release 1.2 repairs six faults of release 1.1 and is not signed off: the layout of run
+release-1.2b passed the ``signoff`` command but misses the project's ``clk_core`` insertion
+target (section Release 1.2), and the release run of the mended tree stage has not ended. Release 1.1 adds one functional ECO (section Release 1.1) and is signed off: one
 ``make -j2 signoff`` in a clean checkout of its commit (run release-1.1) rebuilt release
 1.0 and the ECO and ended with SIGNOFF PASS under the release bars for both sign-off
 configurations, and the project's own checks passed on both final databases.

@@ -346,7 +346,10 @@ eight mid buffers and at least one for every 80 um of the region's registers, th
 buffers (``BUFx16f``) each over eight leaves, then leaf buffers (``BUFx12f``) each over
 about 28 registers. Every buffer sits at the centre of its loads. Registers that end up
 more than 40 um from their leaf buffer move, in groups of neighbours, to a buffer of their
-own. Each SRAM clock pin gets its own buffer beside it, fed from the mid level, because
+own. Because the split goes by count, a mid buffer can serve two clusters of registers far
+apart and sit between them, so a leaf buffer more than 40 um from its mid buffer is then
+fed by the nearest mid buffer of its region that drives fewer than 12 loads, and each mid
+buffer whose loads changed moves to their centre. Each SRAM clock pin gets its own buffer beside it, fed from the mid level, because
 its two large pins on a shared leaf slowed that leaf's edge. The ungated branches and the
 PHY and ring clocks get ordinary trees from the tree builder.
 

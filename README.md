@@ -18,7 +18,7 @@ Releases
 |---|---|---|---|---|
 | 1.0 | commit `775cb5c` | route-3, eco-3, signoff-4 | `SIGNOFF PASS elara_mc: 27 passed`, and the project's own checks passed | 2026-12-21 |
 | 1.1 | commit `89c4708`: release 1.0 with the ECO `ack_timer` in `eco/ack_timer/` and `signoff/elara_mc_ack_timer.toml` | ack_timer-5, signoff-6, release-1.1 | `SIGNOFF PASS elara_mc_ack_timer: 30 passed` and `SIGNOFF PASS elara_mc: 29 passed`, both with `--release`, from one `make -j2 signoff` in a clean checkout with an empty build folder (release-1.1), and the project's own checks passed on both final databases | 2026-12-22 |
-| 1.2 | commit `30b7299` from synthesis to the GDS, with the record of commit `082ac36` | release-1.2b (in `runs/runs.rst`) | `SIGNOFF PASS elara_mc: 27 passed` (with `--record`) and `SIGNOFF PASS elara_mc: 28 passed` with `--release`, on the final database of one `make signoff` in a clean clone with an empty build folder; the project's clock report misses the `clk_core` insertion target at SS by 3.7 ps (listed in `signoff/pending`), and every other project check passed | 2026-12-23 |
+| 1.2 | not signed off yet | release-1.2b (in `runs/runs.rst`) | release-1.2b's final database misses the project's `clk_core` insertion target at SS (353.7 ps against 350 ps); the tree stage now feeds far leaf buffers from the nearest mid buffer (run leaf-feed-1), and the release run of that layout has not ended | -- |
 
 Release 1.2 is a new layout, built by the flow from synthesis, of release 1.1's logic
 with six faults repaired. Its constraints, limits and floorplan are those of release 1.1;
@@ -45,8 +45,9 @@ them, and `eco/ack_timer/t1_frozen.sh` at commit `e86b666` (`make eco-t1-frozen`
 release 1.2's sources the patches no longer apply, because `rtl/` and `tb/` hold them
 already.
 
-Release 1.2 is signed off by the `signoff` command, and misses one of the project's own
-clock targets. Its release run (release-1.2b) was one `make signoff
+Release 1.2 is not signed off: its layout of run release-1.2b passed the `signoff` command
+but misses one of the project's own clock targets, and the release run of the mended tree
+stage has not ended. Its release run (release-1.2b) was one `make signoff
 SIGNOFF_FLAGS="--release --record"` in a clean clone of commit `30b7299` with an empty
 build folder and an empty HOME. It built synthesis through the GDS in 1 h 44 min without
 a fault: detailed routing ended with 0 violations, and the ECO stage's extraction read
