@@ -4,19 +4,19 @@ elara_mc,bench_rx_line_mbps,13987
 elara_mc,bench_rx_mbps,25600
 elara_mc,bench_tx_line_mbps,14073
 elara_mc,bench_tx_mbps,25600
-elara_mc,cell_area_um2,13810
+elara_mc,cell_area_um2,13807.7
 elara_mc,core_area_um2,31469.5
 elara_mc,die_area_um2,32479.6
 elara_mc,excepted_endpoints,108214
 elara_mc,exceptions,31
-elara_mc,hold_slack_ns,0.005574
+elara_mc,hold_slack_ns,0.00713
 elara_mc,max_delays_ns,11.25
 elara_mc,period_ns,1.25
-elara_mc,power_mw,84.4392
-elara_mc,setup_slack_ns,0.011402
+elara_mc,power_mw,84.4051
+elara_mc,setup_slack_ns,0.009136
 elara_mc,synth_cells,85034
 elara_mc,timed_endpoints,90473
-elara_mc,wire_length_um,575938
+elara_mc,wire_length_um,577012
 elara_mc_ack_timer,bench_cycles,19168
 elara_mc_ack_timer,bench_rx_line_mbps,13987
 elara_mc_ack_timer,bench_rx_mbps,25600
