@@ -9,94 +9,31 @@ module ``elara_mc``, ten SRAMs and four asynchronous clocks, and it runs at 800 
 stop to the north and its PHY to the south, and the register ring passes through every
 copy from west to east.
 
-The block is signed off at release 1.0: the whole ``signoff run`` on route-3's final
-database after its second ECO (run signoff-4) ended with SIGNOFF PASS, and the project's
-own checks passed on the same database. Unless a figure says otherwise, it comes from
-route-3 (the routed and extracted layout), from eco-3 (the ECO on it) or from signoff-3
-and signoff-4 (the whole ``signoff run`` before and after eco-3), all recorded in
-``runs/runs.rst``. Those runs used the current RTL, with a command queue of 12 entries
-and the fixes for review cases C5 and C7, and the current flow and power grid.
+These notes describe release 1.2, the layout of run record-1.2, the flow of commit
+``723553f`` (the README's Releases table). Release 1.2 is not signed off yet: on that
+layout the ``signoff`` command ended ``SIGNOFF PASS elara_mc: 28 passed`` in the run that
+wrote its record, and every project check passed, but its release run (one ``make signoff``
+of commit ``d120fca`` in a clean clone with an empty build folder) has not been run. Every
+figure below comes from that run's final database unless it names another run; the runs are
+recorded in ``runs/runs.rst``. The RTL has a command queue of 12 entries (``QUEUE_DEPTH``).
 
-Release 1.2 repairs six faults of release 1.1 and is not signed off: the layout of run
-release-1.2b passed the ``signoff`` command but misses the project's ``clk_core`` insertion
-target (section Release 1.2), and the release run of the mended tree stage has not ended. Release 1.1 adds one functional ECO (section Release 1.1) and is signed off: one
-``make -j2 signoff`` in a clean checkout of its commit (run release-1.1) rebuilt release
-1.0 and the ECO and ended with SIGNOFF PASS under the release bars for both sign-off
-configurations, and the project's own checks passed on both final databases.
+Behaviour that differs from release 1.1, as the interface specification gives it:
 
-Release 1.2
------------
-
-Release 1.2 repairs six faults of release 1.1's logic and is a new layout from synthesis,
-with the same ports, floorplan, constraints and limits. Its final database (run
-release-1.2b) passed the ``signoff`` command: ``SIGNOFF PASS elara_mc: 27 passed`` in the
-run that wrote its record, with setup +11.4 ps at SS and hold +5.6 ps at FF, and
-``SIGNOFF PASS elara_mc: 28 passed`` under the release bars. The project's clock report misses one target:
-``clk_core`` insertion is 353.7 ps at SS against 350 ps, on one branch of the ``rxreturn``
-tree, with skew 79.3 ps against 80 ps (``signoff/pending``). A top that balances its
-``clk_core`` against the block's insertion should take 353.7 ps at SS, 236.9 ps at FF and
-277.6 ps at TT, from the clock report in ``runs/release-1.2b/``. Hold at FF is +5.6 ps,
-so the block should also be timed flat. The rest of these notes describe release 1.1
-where they give figures; release 1.2's are in the README's Targets table and run
-release-1.2b. The behaviour that changes with release 1.2 is in the interface
-specification:
-
-* an acknowledge-only flit that rule 4 of Sending owes during a replay, or while rule 2
-  holds back a run's closing control flit, goes at the next flit boundary, also inside a
-  run (section Flit kinds), and the receiver keeps an acknowledge-only flit inside a run
-  out of the run's CRC (Receiving, rule 3);
+* an acknowledge-only flit that rule 4 of Sending owes during a replay or as it ends, or
+  while rule 2 holds back a run's closing control flit, goes at the next flit boundary,
+  also inside a run (section Flit kinds), and the receiver keeps an acknowledge-only flit
+  inside a run out of the run's CRC (Receiving, rule 3);
 * the acknowledge-only fill of rule 5 follows the reads released and the writes done, and
   the TX bus is idle for fewer than 8 cycles in a row while anything is outstanding;
 * ``READ_LATENCY`` saturates at 65,535 (section Register map);
 * the load enables of the ``CONFIG`` and status copies see each reset through two plain
   stages in the loading clock, so a reset during a transfer leaves a copy at its old value
-  or its new one (sections Resets and Crossing to ``clk_core``). The crossing table below
-  gives this row as release 1.2 builds it.
+  or its new one (sections Resets and Crossing to ``clk_core``).
 
-Every view of release 1.2 is new, because the layout is a new run. Its pins and outline
-come from the same floorplan script. ``make -j2 views`` in run release-1.2b's clone built every view from its final database and read each back (``VIEWS CHECK PASS`` for both netlists and the timing views; the Liberty models give ``clk_core`` insertion 317.3 ps at SS and 216.9 ps at FF). They were not compared with release 1.1's.
-
-Release 1.1
------------
-
-Release 1.1 changes the logic in one place. The acknowledgement timer of TX framing now
-runs from the first acknowledgement advance or replay request that owes a control flit,
-and nothing after that holds it (the design review, cases T1 and T2). Before, a DIMM
-control flit that failed its CRC on an idle link brought no replay request at all, and
-the link recovered only by the DIMM's replay time-out. The change is an ECO on the routed
-database of release 1.0, so the block's outside is the same:
-
-==================  ==========================================================================
-View                Release 1.1 against 1.0
-==================  ==========================================================================
-LEF abstract        unchanged: the same outline, pins, pin order and blockages (sign-off's
-                    frozen check keeps ports, pins, pin order and outline)
-GDS                 new; the changed cells and wires lie in the framer and at the hold
-                    endpoints, the rest of the layout as in 1.0
-netlists            new: 79 cells added (27 for the timer's logic, 3
-                    buffers, 49 hold delay cells), 26 removed, 87 swapped to
-                    another threshold voltage, 87,088 instances in all
-Liberty             new models at SS and FF, from the ECO's final database
-SPEF                new, extracted from the ECO's final database
-SDC, port budgets   the same constraints, written again on the new netlist
-==================  ==========================================================================
-
-``make views VIEWS_BUILD=build/eco/ack_timer VIEWS_DIR=build/views/ack_timer`` built
-every view from the ECO's final database (ack_timer-5's, the one that run release-1.1
-signed off, sha256 ``12e70e9dc59b5b6d``) and read each one back, and every check passed. The LEF is byte for byte release 1.0's. The Liberty models give a
-``clk_core`` insertion of 300.7 ps at SS and 195.1 ps at FF (301.0 ps and 195.1 ps in
-release 1.0).
-
-The clock tree is unchanged (sign-off's frozen check). On the ECO's final database the
-clock report gives ``clk_core`` 335.9 ps of insertion and 68.9 ps of skew at SS and
-213.8 ps and 43.0 ps at FF, against 336.2, 69.1, 213.8 and 43.0 ps in release 1.0, and
-the port registers stay within -24.6 and +25.9 ps of the mean at SS. Hold has at least
-8.1 ps of slack in both modes at FF and 14.7 ps at SS on the block's own extraction
-(run ack_timer-5; sign-off read +8.1 and +15.4 ps in release-1.1), where release 1.0 had 3.4 ps, so a flat timing of the chip that reads
-hold inside the block 4 to 6 ps worse than the block alone still passes. Setup is
-release 1.0's +17.7 ps, on a path that the ECO does not touch; the timer's new logic has
-+23.0 ps at the worst (run ack_timer-5). The rest of these
-notes describe release 1.0 and hold for 1.1 unless a figure is marked.
+The ports, the outline, the constraints and the limits are those of release 1.1. The pin
+positions follow the region spans, which the floorplan derives from each synthesis (section
+Pins), and were not compared with release 1.1's. Every view is new, because the layout is a
+new run from synthesis.
 
 Views
 -----
@@ -135,36 +72,33 @@ shows. In the models the resets have a setup check and no hold check, and ``scan
 none, since the functional mode holds it at 0. The ``shift`` mode has no Liberty model and
 is timed from its SDC.
 
-``make views`` built every view from route-3's final database before its second ECO and
-again from the released database after it (run eco-3), and read each one back, and every
-check passed both times. The views are not kept in the repository, and ``make views``
-rebuilds them from the released database. The table gives the read-back of the first
-build; the second gave the same verdicts, with a ``clk_core`` insertion of 301.0 ps at
-SS and 195.1 ps at FF in the Liberty models.
+``make -j2 views`` built every view from the final database of run record-1.2 and read each
+back: ``GDS CHECK PASS`` and ``VIEWS CHECK PASS`` for both netlists and the timing
+views. The views are not kept in the repository.
 
 =================  ====================================================================
-View               Read back from route-3's views
+View               Read back
 =================  ====================================================================
 GDS                outline 385.560 x 84.240 um as in the LEF, all 1,327 pins labelled
                    on their layer, every cell with a layout except the ten SRAMs
 LEF abstract       1,325 signal pins on the outline, ``VDD`` and ``VSS`` on M9, M1 to
                    M9 blocked over the outline
-netlist            1,325 ports, each a LEF pin of the same direction, 87,012 instances
-physical netlist   1,327 ports, 532,948 instances, of which 445,936 are fill and tap
+netlist            1,325 ports, each a LEF pin of the same direction, 89,548 instances
+physical netlist   1,327 ports, 525,555 instances, of which 436,007 are fill and tap
                    cells
-SPEF               every net with a load annotated (65 drivers without a load left out)
+SPEF               every net with a load annotated (64 drivers without a load left out)
 SDC                all four files read cleanly, with 4 clocks and a delay on every port
 Liberty            1,325 ports, setup and hold on every budgeted input, setup on the
-                   resets, insertion on the four clocks (``clk_core`` 301.0 ps at SS
-                   and 194.9 ps at FF)
+                   resets, insertion on the four clocks (``clk_core`` 282.6 ps at SS
+                   and 196.6 ps at FF)
 =================  ====================================================================
 
 Placing the copies
 ------------------
 
 The outline was fixed at the RTL freeze: die 385.56 x 84.24 um, core 383.40 x 82.08 um,
-with a 1.08 um margin on every side. Route-3 was built to this outline (32,479.6 um2 of
-die in signoff-3), and the LEF view of route-3 has the same outline.
+with a 1.08 um margin on every side (32,480 um2 of die in sign-off's figures of run
+record-1.2), and the LEF view has the same outline.
 
 Each copy is placed with its north edge toward the mesh stop and its south edge toward the
 PHY. The views describe the block at ``R0``. A mirrored copy would take its ring input on
@@ -233,52 +167,51 @@ Because the budgets count from the mean arrival at the block's registers, the re
 the far end of each port should see its clock about when the block's registers do, and
 any difference comes off the budget. The chip must therefore match the means given below.
 The table gives the insertion (the late arrival at each clock pin) from the project's
-clock report (``make clock-report``) on route-3's final database with extracted
-parasitics.
+clock report (``make clock-report``) on the final database with extracted parasitics.
 
 =============  ========  ===================  ========================================  ====================  ====================
 Clock          ``func``  Pin                  Sinks (clock pins)                        SS (ps)               FF (ps)
 =============  ========  ===================  ========================================  ====================  ====================
-``clk_core``   1.25 ns   north, middle        all four regions through their gates,     266.9 to 336.2,       170.7 to 213.7,
-                                              all SRAMs, TX FIFO storage (14,309)       mean 294.5,           mean 187.3,
-                                                                                        skew 69.3             skew 43.0
-``clk_txphy``  1.25 ns   south, ``txframe``   TX FIFO read side, ``phy_tx``             153.3 to 174.1,       83.6 to 101.9,
-                                              registers (284)                           mean 163.0,           mean 92.0,
-                                                                                        skew 20.8             skew 18.3
-``clk_rxphy``  1.25 ns   south, ``rxreturn``  ``phy_rx`` registers, RX FIFO write       182.4 to 196.9,       102.2 to 115.3,
-                                              side (2,344)                              mean 189.1,           mean 108.3,
-                                                                                        skew 14.4             skew 13.1
-``clk_ring``   10 ns     west                 ring node and its registers (330)         175.1 to 197.2,       94.4 to 110.5,
-                                                                                        mean 184.2,           mean 101.6,
-                                                                                        skew 22.1             skew 16.1
+``clk_core``   1.25 ns   north, middle        all four regions through their gates,     273.2 to 317.3,       171.9 to 215.6,
+                                              all SRAMs, TX FIFO storage (14,603)       mean 292.7,           mean 186.0,
+                                                                                        skew 44.1             skew 43.7
+``clk_txphy``  1.25 ns   south, ``txframe``   TX FIFO read side, ``phy_tx``             149.6 to 167.5,       83.1 to 98.9,
+                                              registers (284)                           mean 161.6,           mean 91.4,
+                                                                                        skew 17.9             skew 15.7
+``clk_rxphy``  1.25 ns   south, ``rxreturn``  ``phy_rx`` registers, RX FIFO write       184.4 to 195.2,       102.7 to 114.1,
+                                              side (2,344)                              mean 190.1,           mean 108.6,
+                                                                                        skew 10.9             skew 11.4
+``clk_ring``   10 ns     west                 ring node and its registers (334)         171.6 to 204.6,       91.4 to 121.9,
+                                                                                        mean 185.4,           mean 103.3,
+                                                                                        skew 33.0             skew 30.5
 =============  ========  ===================  ========================================  ====================  ====================
 
 The specification holds ``clk_core`` to 350 ps of insertion and 80 ps of skew so that the
-fabric can match it, and the PHY clocks to the same figures. Route-3 meets all of them at
-both corners, with ``clk_core`` at 336.2 ps and 69.3 ps at SS. In earlier runs
-``rxreturn`` set the ``clk_core`` insertion above 350 ps, and the trees below the
-regional gates were rebuilt for route-3 (the design plan, section Trunk as built).
+fabric can match it, and the PHY clocks to the same figures. The block meets all of them at
+SS, FF and TT, with ``clk_core`` at 317.3 ps and 44.1 ps at SS. At TT, ``clk_core`` reads
+209.6 to 251.6 ps (skew 42.0 ps), and the worst clock-pin slew at TT is 49.9 ps
+(``clk_txphy``) against 60 ps. The Liberty models of the views give ``clk_core`` 282.6 ps
+at SS and 196.6 ps at FF of insertion; a top that balances its ``clk_core`` against the
+block takes the figures of the models.
 
 The mean that the budgets count from is taken over each clock's registers, SRAMs aside,
 at the midpoint of early and late arrival, as sign-off takes it. It therefore sits below
-the late-arrival means above. The port registers of every clock stay well inside the
+the late-arrival means above. The port registers of every clock stay inside the
 sign-off window around it:
 
 =============  =========  ==========  ==============  ==========  ==============  ========
 Clock          Port       Mean at SS  Offsets at SS   Mean at FF  Offsets at FF   Window
                registers  (ps)        (ps)            (ps)        (ps)            (ps)
 =============  =========  ==========  ==============  ==========  ==============  ========
-``clk_core``   688        270.7       -24.6 to +25.8  172.9       -14.6 to +22.6  62.5
-``clk_txphy``  259        151.3       -8.7 to +7.2    85.5        -7.6 to +8.0    62.5
-``clk_rxphy``  263        174.6       -5.2 to +3.8    100.2       -4.7 to +3.6    62.5
-``clk_ring``   184        171.3       -8.3 to +11.9   94.5        -6.4 to +8.3    500
+``clk_core``   684        269.0       -16.0 to +18.5  171.6       -7.7 to +20.4   62.5
+``clk_txphy``  259        149.9       -10.7 to +5.3   84.9        -7.5 to +6.7    62.5
+``clk_rxphy``  263        175.5       -2.5 to +3.2    100.5       -3.3 to +3.4    62.5
+``clk_ring``   184        172.4       -12.4 to +18.3  96.0        -10.7 to +17.2  500
 =============  =========  ==========  ==============  ==========  ==============  ========
 
-These are the clock report's figures. Sign-off's clocks check in signoff-3 measured the
-same means and passed every port register at SS, TT and FF in both modes. Its farthest
-``clk_core`` port register in ``func`` was ``fab_rd_tag[6]_reg``, 25.8 ps after the mean
-at SS. The Liberty models of the views carry the insertion of every clock pin, so a chip
-timed with them needs none of these figures.
+These are the clock report's figures; sign-off's own clocks check passed in run
+record-1.2. The Liberty models of the views carry the
+insertion of every clock pin, so a chip timed with them needs none of these figures.
 
 The crossings are built as follows. In both modes the SDC bounds each pair of clocks that
 exchanges data at the faster period (1.25 ns in ``func``, 10 ns in ``shift``) with clock
@@ -305,12 +238,8 @@ reset inputs                               pin to own clock            asserted 
                                                                        their own clock, on assertion too.
 =========================================  ==========================  ==========================================================
 
-Sign-off's crossing check in signoff-3 found 12,900 crossings and matched every one in
-``func``. In ``shift`` it failed on 12 crossings from the four reset inputs into their
-synchronizers, because the sign-off configuration listed the reset crossings for ``func``
-only. They did not show in earlier runs, which held ``scan_en`` at 0 in ``shift`` as well.
-Now that ``scan_en`` is timed in ``shift`` (see Scan), the same synchronizer paths are
-live there, and the configuration lists them for ``shift`` too (see Open items).
+Sign-off's crossing check passed in both modes in run record-1.2 (11 of 11 items), with
+every crossing matched to its entry, 12,624 of them into the RX FIFO storage.
 
 A flat timing of the chip must keep the block's own crossing constraints, which are in its
 SDC views.
@@ -321,8 +250,8 @@ Resets
 Each clock domain has its own active-low reset. It is asserted asynchronously and released
 inside the block through a two-stage synchronizer, so its release need not be aligned with
 the clock. The SDC gives each reset input an input delay against its own clock and a bound
-of one period from the pin (see Pins), and in signoff-3 sign-off timed the four reset
-inputs by that bound alone. The flops behind a reset input reset synchronously, so each
+of one period from the pin (see Pins), and sign-off times the four reset inputs by that
+bound alone. The flops behind a reset input reset synchronously, so each
 clock must run while its reset is low, for at least the time that the interface
 specification gives (section Resets). Until then the outputs of that domain are undefined,
 and the neighbours must ignore ``fab_rd_valid``, ``fab_wr_done_valid``, ``phy_tx_valid``
@@ -361,29 +290,28 @@ on the west edge. A chain never mixes clocks.
 
 The chain stage follows the clock trees and cuts each clock's flops into chains whose
 lengths differ by at most one flop. It writes their order to
-``build/flow/scan_chains.txt``. The chains of route-3 are:
+``build/flow/scan_chains.txt``. The chains are:
 
 ==========  ===============  ========================
 Chains      Clock            Flops in each chain
 ==========  ===============  ========================
-0 to 2      ``clk_core``     1,190
-3 to 11     ``clk_core``     1,191
+0 to 8      ``clk_core``     1,215
+9 to 11     ``clk_core``     1,216
 12          ``clk_txphy``    282
 13 and 14   ``clk_rxphy``    1,171
-15          ``clk_ring``     326
+15          ``clk_ring``     330
 ==========  ===============  ========================
 
-That is 17,239 scan flops, and the longest chains (3 to 11) take 1,191 shift cycles. The
-scan shift simulation (``make scan-sim``) passed through all 16 chains on route-3's final
-netlist after eco-3, the database of signoff-4 (``SCAN SHIFT PASS: 16 chains, 17239
-stages``).
+That is 17,537 scan flops, and the longest chains (9 to 11) take 1,216 shift cycles. The
+scan shift simulation (``make scan-sim``) passed through all 16 chains of the final
+netlist (``SCAN SHIFT PASS: 16 chains, 17537 stages``).
 
 In ``shift`` all four clocks run at 100 MHz and ``scan_en`` is 1, which also opens every
 regional clock gate through its test pin. The tester changes ``scan_en`` between the last
 shift edge and the capture edge, so the shift SDC times it from its port, with 4 ns of
 input delay against the clock of every chain, to every scan-enable pin and every regional
-gate at the 10 ns period. In signoff-3 the worst setup path in ``shift`` at SS started
-at ``scan_en``, with 1.82 ns of slack. In ``func`` ``scan_en`` must be 0, and the
+gate at the 10 ns period. In run record-1.2 the worst setup path in ``shift`` at SS started
+at ``scan_en``, with 1.91 ns of slack. In ``func`` ``scan_en`` must be 0, and the
 functional SDC holds it there by case analysis.
 
 Power
@@ -398,25 +326,24 @@ from the lower left corner of the die, the feed points are at x = 31.08 + 40k um
 multiple of 40 um along the strip keep these points under the same bump grid. Other bump
 positions change the drop, and the analysis must then be run again with them.
 
-=========================================  ====================================================  ==========
-Figure                                     Value                                                 Run
-=========================================  ====================================================  ==========
-static drop, ``VDD``                       2.34% (16.4 mV) at ``u_staging.u_data_0`` on the      signoff-3
+=========================================  ==========================================================
+Figure                                     Value
+=========================================  ==========================================================
+static drop, ``VDD``                       2.34% (16.3 mV) at ``u_staging.u_data_0`` on the
                                            west edge, against 3%
-static drop, ``VSS``                       1.31% (9.18 mV) at the clock buffer of the read tag   signoff-3
-                                           SRAM, against 3%
-power of the workload run                  83.75 mW (``+test=workload``, ``func``, TT), about    signoff-3
-                                           1.34 W for sixteen copies
-=========================================  ====================================================  ==========
+static drop, ``VSS``                       1.26% (8.8 mV) at the clock buffer of
+                                           ``u_staging.u_data_1``, against 3%
+power of the workload run                  84.41 mW (``+test=workload``, ``func``, TT), about
+                                           1.35 W for sixteen copies
+=========================================  ==========================================================
 
 The drop is judged at 3% of the supply on each rail, counting 1.2 mW for each
-``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_128x64``, and both rails pass.
-Route-3 is the first run with M9 straps 2.0 um wide (1.6 um before) and M5 straps four
-times as dense over the staging SRAMs, which sit 25 um from the first ``VDD`` strap. On
-the older grid, signoff-2 dropped 3.22% (22.5 mV) on ``VDD`` at the same SRAM. The drop in
-the processor's grid down to the feed points adds to the block's drop, so the chip's
-budget for each rail must leave room for both. The power leaves out glitches, because the
-activity comes from a simulation without cell delays.
+``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_128x64``, and both rails pass. The
+M9 straps are 2.0 um wide, and the M5 straps are four times as dense over the staging
+SRAMs, which sit 25 um from the first ``VDD`` strap. The drop in the processor's grid down
+to the feed points adds to the block's drop, so the chip's budget for each rail must leave
+room for both. The power leaves out glitches, because the activity comes from a simulation
+without cell delays.
 
 Estimates from the SRAM models
 ------------------------------
@@ -429,8 +356,8 @@ fixed figures in place of them, and are estimates:
 * Every setup and hold slack on a path that starts or ends at an SRAM, at both corners.
 * The SRAM power counted in the static drop. It is the specification's fixed 1.2 mW and
   1.0 mW per macro (10.8 mW for the ten), not a figure from a model.
-* The ``VDD`` drop of signoff-3, whose worst point is at a staging SRAM.
-* The power of the workload run. Sign-off counts 44.5 mW of the 83.75 mW in the SRAMs,
+* The ``VDD`` drop, whose worst point is at a staging SRAM.
+* The power of the workload run. Sign-off counts 33.7 mW of the 84.41 mW in the SRAMs,
   from what their models state.
 
 The kit has no layout for the SRAMs either, so they are empty cells in the GDS, and DRC
@@ -458,36 +385,17 @@ the ones that the neighbours must keep.
 Open items
 ----------
 
-``signoff/pending`` lists nothing, and signoff-4 passed every check. The ``clk_core``
-insertion and skew, which route-2 missed, pass (336.2 ps and 69.1 ps at SS, 213.8 ps and
-43.0 ps at FF, extracted), and the ``VDD`` drop and the scan-input hold misses of
-signoff-2 are gone. Setup passed with 17.7 ps of slack and hold with 3.4 ps. Sign-off of
-route-3 before eco-3 (signoff-3) had failed on the three items below, which eco-3 and the
-sign-off configuration fixed.
+``signoff/pending`` lists nothing. These are open:
 
-=====================================  ============================================================  ==========================
-Item                                   Figure in signoff-3                                           signoff-4
-=====================================  ============================================================  ==========================
-hold at FF, ``func`` and ``shift``     -6.8 ps from ``fab_cancel_valid`` to                          pass, +3.4 ps at the worst
-                                       ``u_ingress.cancel_valid_reg``, three input-port endpoints
-                                       (-16.9 ps in all)
-slew at SS, ``func`` and ``shift``     327.8 ps against 320 ps on the loads of one net (14 pins      pass, 285.2 ps at the worst
-                                       over)
-reset crossings in ``shift``           12 crossings from the reset inputs into their                 pass
-                                       synchronizers, with no ``[[crossing]]`` entry for ``shift``
-=====================================  ============================================================  ==========================
-
-The first ECO of route-3 read the three hold endpoints at +5 to +8 ps, because it read the
-SDC before the parasitics, and the port budgets then counted from a register 14.7 ps later
-at FF than sign-off's reference. The revised ECO reads the parasitics first and repairs
-slew with a buffer ladder, and the sign-off configuration lists the reset crossings in
-``shift`` (see Clocks). The hold slack of +3.4 ps is thin, and a flat timing of the chip
-can read hold inside a block a few picoseconds worse than the block alone, so the block
-should be timed flat as well as from its views.
-
-One weakness of the RTL of release 1.0 is known (the design review, cases T1 and T2).
-The framer held its acknowledgement timer while its replay request was set, and for a
-cycle at each further DIMM control flit. When the block is idle and a control flit from
-the DIMM fails its CRC, release 1.0 counts the link error but sends no control flit with
-the replay request, so the link recovers only by the DIMM's replay time-out. Release 1.1
-fixes both (section Release 1.1).
+* Release 1.2 is not signed off until its release run, one ``make signoff`` of commit
+  ``d120fca`` in a clean clone with an empty build folder, ends in SIGNOFF PASS under the
+  release bars with every project check passing. The flow repeats exactly at its pinned
+  thread counts, so that run is expected to rebuild record-1.2's database; that has not
+  been shown.
+* Hold at FF is +7.1 ps (``u_return.status_error_count[7]_reg`` to
+  ``u_ring.u_core_side.status_hold[128]_reg``), and setup at SS +9.1 ps. A flat timing of
+  the chip can read hold inside a block a few picoseconds worse than the block alone, so
+  the block should be timed flat as well as from its views.
+* The views were not compared with release 1.1's.
+* Every figure on a path through an SRAM is an estimate (section Estimates from the SRAM
+  models).

@@ -9,7 +9,7 @@ returns read data and write completions. It is one flat ASAP7 block, `elara_mc`,
 800 MHz (SS, 0.63 V, 100 C) with ten SRAMs and four asynchronous clocks, and the processor
 places sixteen copies.
 
-![elara_mc, release 1.2 (run release-1.2b, final database): the ten SRAMs, the cells coloured by clock region, the clk_core trunk in yellow and the four regional gates as diamonds](runs/release-1.2b.png)
+![elara_mc, release 1.2 (run record-1.2, final database): the ten SRAMs, the cells coloured by clock region, the clk_core trunk in yellow and the four regional gates as diamonds](runs/record-1.2.png)
 
 Releases
 --------
@@ -18,12 +18,11 @@ Releases
 |---|---|---|---|---|
 | 1.0 | commit `775cb5c` | route-3, eco-3, signoff-4 | `SIGNOFF PASS elara_mc: 27 passed`, and the project's own checks passed | 2026-12-21 |
 | 1.1 | commit `89c4708`: release 1.0 with the ECO `ack_timer` in `eco/ack_timer/` and `signoff/elara_mc_ack_timer.toml` | ack_timer-5, signoff-6, release-1.1 | `SIGNOFF PASS elara_mc_ack_timer: 30 passed` and `SIGNOFF PASS elara_mc: 29 passed`, both with `--release`, from one `make -j2 signoff` in a clean checkout with an empty build folder (release-1.1), and the project's own checks passed on both final databases | 2026-12-22 |
-| 1.2 | not signed off yet | release-1.2b (in `runs/runs.rst`) | release-1.2b's final database misses the project's `clk_core` insertion target at SS (353.7 ps against 350 ps); the tree stage now feeds far leaf buffers from the nearest mid buffer (run leaf-feed-1), and the release run of that layout has not ended | -- |
+| 1.2 | not signed off: the release run has not been run | record-1.2 (in `runs/runs.rst`) | run record-1.2's final database, the flow of commit `723553f`: `SIGNOFF PASS elara_mc: 28 passed` with `--record` (the record of commit `d120fca`), and every project check passed; no `make signoff` from commit `d120fca` in a clean clone has been run | -- |
 
 Release 1.2 is a new layout, built by the flow from synthesis, of release 1.1's logic
-with six faults repaired. Its constraints, limits and floorplan are those of release 1.1;
-its flow reads the SDC after the parasitics in the timing repairs, with a port hold
-margin, and its ECO stage also repairs setup by swaps (see below). `make signoff` builds release 1.2 and runs its sign-off. An earlier release is rebuilt
+with six faults repaired. Its constraints, limits and floorplan are those of release 1.1.
+`make signoff` builds release 1.2 and runs its sign-off. An earlier release is rebuilt
 from its own commit by `make release RELEASE=1.0` or `RELEASE=1.1`, which extracts that
 commit into `build/releases/` and runs its own `make signoff` there. Git tags are a
 convenience only; this table is the record of a release.
@@ -37,104 +36,83 @@ convenience only; this table is the record of a release.
 | `READ_LATENCY` wrapped at 65,536 cycles | each read tag counts the turnovers of the cycle count, and the register saturates | `READ-LATENCY-SAT`, `+test=latency` |
 | a reset's asynchronous assertion could tear the `CONFIG` copy and the status copies | the copies' load enables see each reset through two plain stages in the loading clock | `make reset-enables` (structural) |
 
-The records are run faults-1.2 (each case failing on release 1.1's RTL and passing on
-release 1.2's) and the release run. The ECO `ack_timer` of release 1.1 stays in
-`eco/ack_timer/` with `signoff/elara_mc_ack_timer.toml`, outside the build and CI. Its
-scripts and patches run at commit `89c4708`, where `make eco-flow` and `make signoff` use
-them, and `eco/ack_timer/t1_frozen.sh` at commit `e86b666` (`make eco-t1-frozen`). On
-release 1.2's sources the patches no longer apply, because `rtl/` and `tb/` hold them
-already.
+Each testbench case fails on release 1.1's RTL and passes on release 1.2's (run
+faults-1.2). The ECO `ack_timer` of release 1.1 stays in `eco/ack_timer/` with
+`signoff/elara_mc_ack_timer.toml`, outside the build and CI. Its scripts and patches run
+at commit `89c4708`, where `make eco-flow` and `make signoff` use them, and
+`eco/ack_timer/t1_frozen.sh` at commit `e86b666` (`make eco-t1-frozen`). On release 1.2's
+sources the patches no longer apply, because `rtl/` and `tb/` hold them already.
 
-Release 1.2 is not signed off: its layout of run release-1.2b passed the `signoff` command
-but misses one of the project's own clock targets, and the release run of the mended tree
-stage has not ended. Its release run (release-1.2b) was one `make signoff
-SIGNOFF_FLAGS="--release --record"` in a clean clone of commit `30b7299` with an empty
-build folder and an empty HOME. It built synthesis through the GDS in 1 h 44 min without
-a fault: detailed routing ended with 0 violations, and the ECO stage's extraction read
-setup +11.4 ps and hold -2.2 ps (TNS -9.0 ps) on the routed database, which the ECO
-stage repaired by 34 threshold-voltage swaps, with no new cell and no rerouting (hold
-+5.1 ps, `ECO CHECK PASS` in both modes). The `signoff` step of that make stopped at
-once, because the command refuses `--record` together with `--release`
-(`SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of
-your own`); the project's checks then ran on the final database. Sign-off was then run
-twice on the same final database in the same clone, with no flow stage run again:
-`signoff run --record` ended `SIGNOFF PASS elara_mc: 27 passed` (setup +11.4 ps at SS,
-hold +5.6 ps at FF) and wrote `runs/signoff.csv`, which commit `082ac36` carries; the
-clone then moved to `2897260` (the record and `signoff/pending` only) for `signoff run
---release`, which ended `SIGNOFF PASS elara_mc: 28 passed`. So release 1.2 was built by one `make signoff`,
-but its sign-off verdict comes from two runs of the command after it, not from that make.
-
-The two flow changes that closed hold are in commit `6986ae6` (runs port-1 and eco-4).
-The timing and global-route stages read the SDC before their parasitics, so the port
-budgets' reference register was picked without wires and every input path read up to
-10 ps more hold slack than it has; sign-off of release-1.2 then failed hold at those
-inputs. Both stages now read the SDC after the parasitics, and their functional repairs
-read a copy whose input minimum delays are 10 ps lower. The ECO stage also swaps cells to
-a faster flavour where setup is under its 5 ps margin (commit `30b7299`); release-1.2b
-needed none.
-
-The project's clock report fails at SS: `clk_core` insertion is 353.7 ps against 350 ps
-(skew 79.3 ps against 80 passes), on one branch of the `rxreturn` tree. Its mid buffer
-drives leaf buffers about 80 um away, beside the scheduler, where placement put 67 of
-the region's port and run registers. FF and TT pass. It stands in `signoff/pending` with
-its figure and cause; it was not repaired, because no route-free repair of the branch was
-tried before the release run ended. Release-1.2's earlier database read 342.8 ps on the
-same tree; the 931 hold buffers that the port margin added moved the routed clock wires.
+Release 1.2 is not signed off. Its layout, run record-1.2, is the flow of commit
+`723553f` from synthesis to the GDS, whose tree stage feeds a leaf buffer that lies more
+than 40 um from its mid buffer from the nearest mid buffer of its region. On that final
+database `signoff run --record` ended `SIGNOFF PASS elara_mc: 28 passed` and wrote the
+record that commit `d120fca` carries, and every project check passed: the clock report at
+SS, FF and TT (`clk_core` 317.3 ps of insertion and 44.1 ps of skew at SS), the gate
+enables, the scan shift simulation, the four-state reset simulation, the reset enable
+check, the cell report and the floorplan check. The release run, one `make signoff` of
+commit `d120fca` in a clean clone with an empty build folder, has not been run: on the
+machine of these runs it takes about 3 h 40 min (detailed routing alone took 66 min in
+record-1.2). Release 1.2 is signed off when that run ends in SIGNOFF PASS under the
+release bars with every project check passing. The flow repeats exactly at the pinned
+threads, so that run is expected to rebuild record-1.2's database; that has not been
+shown.
 
 Targets
 -------
 
-The 1.1 column is run release-1.1 (and ack_timer-5 for the ECO's own extraction); release
-1.0's figures are in runs signoff-4 and eco-3. The 1.2 column is run release-1.2b on its
-final database: the `signoff` command's figures from its `--record` run, and the project's
-checks from its `make signoff`.
+The 1.2 column is run record-1.2 on its final database: the `signoff` command's figures
+from its `--record` run, and the project's checks on the same database. The 1.1 column is
+run release-1.1 (and ack_timer-5 for the ECO's own extraction).
 
 | Target | Limit | 1.1 | 1.2 |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | WNS 0 or better | +17.7 ps at the worst | +11.4 ps at the worst (`u_return.drain_entry[0]_reg` to `u_return.run_addr[30]_reg`) |
-| Hold at SS and FF, `func` and `shift` | 0 or better | +8.1 ps at FF, +15.4 ps at SS | +5.6 ps at FF, +16.0 ps at TT, +30.5 ps at SS |
-| Slew, capacitance | Liberty (320 ps) | no pin over its limit | no pin over: worst slew 296.0 ps at SS, capacitance 11.9 fF against 23.0 fF |
-| `clk_core` insertion | at most 350 ps | 335.9 ps at SS, 213.8 ps at FF, extracted | **missed**: 353.7 ps at SS (one `rxreturn` branch; pending), 236.9 ps at FF, 277.6 ps at TT, extracted |
-| `clk_core` skew | at most 80 ps | 68.9 ps at SS, 43.0 ps at FF, extracted | 79.3 ps at SS, 64.0 ps at FF, extracted |
-| PHY clock insertion and skew | 350 ps, 80 ps | `clk_txphy` 174.1 and 20.8 ps, `clk_rxphy` 196.9 and 14.4 ps at SS | `clk_txphy` 166.9 and 17.0 ps, `clk_rxphy` 195.7 and 11.1 ps at SS |
-| Port registers against their clock's mean | within 62.5 ps | `clk_core` -24.6 to +25.9 ps at SS | `clk_core` -16.8 to +56.1 ps at SS |
+| Setup at SS, 5% OCV, both modes | WNS 0 or better | +17.7 ps at the worst | +9.1 ps at the worst (`u_rxparse.release_buffer_reg` to `u_return.run_meta[28]_reg`) |
+| Hold at SS and FF, `func` and `shift` | 0 or better | +8.1 ps at FF, +15.4 ps at SS | +7.1 ps at FF, +15.5 ps at TT, +30.5 ps at SS |
+| Slew, capacitance | Liberty (320 ps) | no pin over its limit | no pin over: worst slew 273.2 ps at FF, capacitance 11.6 fF against 23.0 fF |
+| `clk_core` insertion | at most 350 ps | 335.9 ps at SS, 213.8 ps at FF, extracted | 317.3 ps at SS, 215.6 ps at FF, 251.6 ps at TT, extracted |
+| `clk_core` skew | at most 80 ps | 68.9 ps at SS, 43.0 ps at FF, extracted | 44.1 ps at SS, 43.7 ps at FF, extracted |
+| PHY clock insertion and skew | 350 ps, 80 ps | `clk_txphy` 174.1 and 20.8 ps, `clk_rxphy` 196.9 and 14.4 ps at SS | `clk_txphy` 167.5 and 17.9 ps, `clk_rxphy` 195.2 and 10.9 ps at SS |
+| Port registers against their clock's mean | within 62.5 ps | `clk_core` -24.6 to +25.9 ps at SS | `clk_core` -16.0 to +18.5 ps at SS |
 | `clk_core` flops behind a regional gate | at least 85% | 98.3% (14,051 of 14,293) | 98.3% (14,339 of 14,587) |
-| Regional gate enables at SS and FF | slack 0 or better | worst setup +691.9 ps, hold +141.8 ps | worst setup +704.2 ps, hold +153.5 ps |
-| Worst clock-pin slew | 60 ps at TT | 54.5 ps (`clk_txphy`) | 47.2 ps (`clk_txphy`) |
+| Regional gate enables at SS and FF | slack 0 or better | worst setup +691.9 ps, hold +141.8 ps | worst setup +693.1 ps, hold +156.3 ps |
+| Worst clock-pin slew | 60 ps at TT | 54.5 ps (`clk_txphy`) | 49.9 ps (`clk_txphy`) |
 | Scan shift through every chain | no mismatch | pass, 16 chains, 17,239 stages | pass, 16 chains, 17,537 stages |
-| SLVT share | at most 35% | 3.4% of 87,078 cells | 3.5% at placement (84,029 cells) and 3.6% of 89,558 cells on the final database |
+| SLVT share | at most 35% | 3.4% of 87,078 cells | 3.5% at placement (84,029 cells) and 3.5% of 89,538 cells on the final database |
 | Starting utilization | 52% | 51.3% at the floorplan, 55.3% placed | 51.9% at the floorplan, 56.0% placed, same floorplan and core |
-| Static IR drop | 3% per rail | VDD 2.34% (16.4 mV) | VDD 2.33% (16.3 mV), VSS 1.37% |
-| Power | within the specification | 83.75 mW in the workload run at TT | 84.44 mW in the workload run at TT |
+| Static IR drop | 3% per rail | VDD 2.34% (16.4 mV) | VDD 2.34% (16.3 mV), VSS 1.26% |
+| Power | within the specification | 83.75 mW in the workload run at TT | 84.41 mW in the workload run at TT |
 | `tx_mbps`, `rx_mbps` | at least 25,600 | 25,600 and 25,600 | 25,600 and 25,600 |
 | Line-data rate, 1:1 mix | at least 13,824 MB/s (the plan's 90%) | TX 14,073, RX 13,987 MB/s, checked against 85% | TX 14,073, RX 13,987 MB/s, checked against 90% (13,824 MB/s) |
+| Command accept to flit at the TX FIFO, no contention | at most 8 cycles (14 at the pins) | not listed | worst 11.18 of 14 cycles at the pins over 51 commands, `+test=latency` (record-1.2's bench, `QUEUE_DEPTH` 12) |
+| RX FIFO output to fabric read data, CRC check included | at most 6 cycles (12 at the pins) | not listed | worst 9.59 of 12 cycles at the pins over 37 reads, `+test=latency` (record-1.2's bench, `QUEUE_DEPTH` 12) |
 | Owed control flit (rule 4 of Sending) | within `ACK_INTERVAL` | 39.8 cycles for 50 on an idle link; 174.8 cycles for 40 during a replay (fault) | 15.8 cycles for 40 during a replay, 16.8 for isolated advances, `+test=link` (faults-1.2) |
 | Bus idle with work outstanding (rule 5) | fewer than 8 cycles | up to 974 cycles (faults) | fewer than 8 in every run |
-| Placed cells | about 48,000 | 87,078 | 89,558 on the final database (84,029 placed before the tree, 85,044 at synthesis) |
+| Placed cells | about 48,000 | 87,078 | 89,538 on the final database (84,029 placed before the tree, 85,044 at synthesis) |
 | Coverage | 90% of lines and branches | 100% and 99.1% | 99.8% and 98.9% |
 | Mutants | 85% of all, 70% of control | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 (survivors 7, 8 and 91) |
 | Protocol models | no error | no error | release 1.1's models, not run again (the rules they model did not change; they leave out the new acknowledge-only exceptions) |
-| Four-state reset simulation | no unknown control output | pass | pass (CI) |
+| Four-state reset simulation | no unknown control output | pass | pass |
 | Reset enable check (own) | no unlisted register | not run (fails on its RTL) | pass, 9 registers allowed with reasons |
-| Gate-level simulation, equivalence, DRC, LVS, crossings | pass | pass, release-1.1 | pass, release-1.2b (gate-level 24 of 24) |
+| Gate-level simulation, equivalence, DRC, LVS, crossings | pass | pass, release-1.1 | pass, record-1.2 (gate-level 24 of 24) |
 
 Sign-off timing is the `signoff` command's own, on the routed and extracted layout. The
 clock report figures are the project's own (`make clock-report`), on the final database
 with extracted parasitics read back into the timer; its text for SS, FF and TT is kept in
-`runs/release-1.2b/clock_report.*.txt` (release 1.2's final database), each naming its
+`runs/record-1.2/clock_report.*.txt` (release 1.2's final database), each naming its
 database by path and hash; release 1.1's are in `runs/ack_timer/`.
 
 What is open:
 
-* the `clk_core` insertion of release 1.2 at SS, 353.7 ps against 350 ps, on one branch of the `rxreturn` tree (`signoff/pending`, and above). Not tried: faster clock buffers on that branch, leaves fed nearer the gate, or placement that keeps those registers nearer their gate.
-* release 1.2's sign-off verdict comes from two `signoff run`s after its `make signoff`, because the command writes the record only in a run of its own; no `make signoff` from commit `2897260` with the record in place has been run end to end.
-* release 1.2's hold margin at FF is +5.6 ps, and a flat timing of the chip can read hold inside a block a few picoseconds worse than the block alone.
-* the ECO stage's detailed route after new cells stopped with `DRT-1231` and `DRT-0206` in run release-1.2, and its cause was not found; release 1.2 needed no new cell, so that route did not run.
+* release 1.2 is not signed off: its release run, one `make signoff` of commit `d120fca` in a clean clone with an empty build folder, has not been run (above).
+* hold at FF is +7.1 ps, and a flat timing of the chip can read hold inside a block a few picoseconds worse than the block alone.
+* the ECO stage's detailed route after new cells stopped with `DRT-1231` and `DRT-0206` in run release-1.2, and its cause was not found; record-1.2 needed no new cell, so that route did not run.
 * mutant survivors 7, 8 (all) and 91 (control), which no test that the specification allows can catch.
 * review findings F3, F4, F7, F8 and F9 of the floorplan and clock change (`doc/design_review.rst`).
 * every timing, power and drop figure on a path through an SRAM rests on the kit's typical-only SRAM views, and the SRAMs are empty cells in the GDS.
-* the link model leaves out the two acknowledge-only exceptions of release 1.2 (`model/README.rst`); a version with the replay exception ran past its five minutes.
+* the link model leaves out the acknowledge-only exceptions of release 1.2 (`model/README.rst`); a version with the replay exception ran past its five minutes.
 * `ACK_INTERVAL` of 8 and below acts as 8 by the framer's design, but no test checks the owed flit behind a packer run of three data flits at those values, where by reading it can come about a cycle late.
+* the views of release 1.2 were not compared with release 1.1's.
 * the reset enable check is structural: it does not judge metastability, and the three single-flop handshake registers on its allow list rest on their written reasons. By reasoning, a status sample taken at the edge where a `clk_core` reset arrives can hold counters half cleared; it is never sent, because a sample is sent only two cycles later with no reset seen.
 * the testbench cases for rule 4 during a replay and for rule 2 hold back the DIMM model's acknowledgement, which a DIMM under rule 3 would not do; the bench runs only at `QUEUE_DEPTH` 12.
 * release 1.0 keeps review cases T1 and T2 and its hold slack of +3.4 ps, and release 1.1 the six faults above.
@@ -145,8 +123,7 @@ Sources and layout
 The RTL was frozen at commit `b0befdb` for release 1.0, and release 1.1 changed it only
 by the ECO `ack_timer` on 1.0's routed database. Release 1.2 takes its repairs in `rtl/`,
 `tb/` and `flow/` directly, and its layout is a new run. `constraints/` and the locked limits
-(`signoff/elara_mc.limits.toml`) stay as released; `signoff/pending` holds one row, the
-project's own clock insertion miss of release 1.2. The outline of the
+(`signoff/elara_mc.limits.toml`) stay as released; `signoff/pending` holds no row. The outline of the
 first freeze is kept: die 385.56 x 84.24 um, core 383.40 x 82.08 um (31,469 um2), with the
 ten SRAMs where `flow/floorplan.tcl` places them.
 
@@ -158,7 +135,7 @@ Documents
 | `doc/plan.rst` | design plan: units, memories, clocks, the trunk as built, floorplan, power, sizes by unit and budgets |
 | `doc/interface.rst` | interface specification: ports, flit formats, link rules, registers, resets |
 | `doc/design_review.rst` | review tables of the plan, of the link change, of the floorplan and clock change, and the cases found by mutants |
-| `doc/integration.rst` | integration notes for the chip team: views, pins, clocks, resets, scan, power, releases 1.1 and 1.2, open items |
+| `doc/integration.rst` | integration notes for the chip team on release 1.2: changes from 1.1, views, pins, clocks, resets, scan, power, open items |
 | `model/README.rst` | the Murphi models of the link and of the schedule-and-pack pipeline |
 | `runs/runs.rst` | table of runs and a record of each run that decided something |
 
@@ -199,7 +176,7 @@ Running
 | `make model`, `make model-old` | the Murphi models (outside CI, about seven minutes), and the old rules of review cases C5 and T1, each of which must fail |
 
 Thread counts are pinned: `THREADS=8` for the stages and `ROUTE_THREADS=14` for detailed
-routing are the defaults, and they gave the recorded runs. Detailed routing peaked at 32.6 GB with 14 threads (release-1.2).
+routing are the defaults, and they gave the recorded runs. Detailed routing peaked at 33.7 GB with 14 threads (record-1.2).
 
 `build/` is a scratch folder; on a development machine it is best a link to a folder
 outside the checkout.
