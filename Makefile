@@ -375,15 +375,17 @@ project-checks:
 # Load enables that depend on an asynchronously asserted reset
 include scripts/reset_enables.mk
 
-# An earlier release, rebuilt and signed off from its own commit in
+# A release, rebuilt and signed off from its own commit in
 # build/releases/RELEASE (hours; outside CI): make release RELEASE=1.0
 RELEASE_COMMIT_1.0 := 775cb5c
 RELEASE_COMMIT_1.1 := 89c4708
+RELEASE_COMMIT_1.2 := e7f3201
 RELEASE_MAKE_1.0   := signoff
 RELEASE_MAKE_1.1   := -j2 signoff
+RELEASE_MAKE_1.2   := signoff
 .PHONY: release
 release:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: RELEASE must be 1.0 or 1.1"; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: RELEASE must be 1.0, 1.1 or 1.2"; exit 1; }
 	rm -rf build/releases/$(RELEASE)
 	mkdir -p build/releases/$(RELEASE)
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C build/releases/$(RELEASE)

@@ -9,13 +9,14 @@ module ``elara_mc``, ten SRAMs and four asynchronous clocks, and it runs at 800 
 stop to the north and its PHY to the south, and the register ring passes through every
 copy from west to east.
 
-These notes describe release 1.2, the layout of run record-1.2, the flow of commit
-``723553f`` (the README's Releases table). Release 1.2 is not signed off yet: on that
-layout the ``signoff`` command ended ``SIGNOFF PASS elara_mc: 28 passed`` in the run that
-wrote its record, and every project check passed, but its release run (one ``make signoff``
-of commit ``d120fca`` in a clean clone with an empty build folder) has not been run. Every
-figure below comes from that run's final database unless it names another run; the runs are
-recorded in ``runs/runs.rst``. The RTL has a command queue of 12 entries (``QUEUE_DEPTH``).
+These notes describe release 1.2, commit ``e7f3201`` (the README's Releases table). It is
+signed off by run release-1.2c, one ``make signoff`` of that commit in a clean clone with an
+empty build folder: ``SIGNOFF PASS elara_mc: 28 passed`` under the release bars, and every
+project check passed. Its layout is the flow of commit ``723553f``; the release run rebuilt
+the final database and netlist of run record-1.2 byte for byte, and the GDS differs only in
+its date fields. Every figure below comes from that final database unless it names another
+run; the runs are recorded in ``runs/runs.rst``. The RTL has a command queue of 12
+entries (``QUEUE_DEPTH``).
 
 Behaviour that differs from release 1.1, as the interface specification gives it:
 
@@ -72,8 +73,8 @@ shows. In the models the resets have a setup check and no hold check, and ``scan
 none, since the functional mode holds it at 0. The ``shift`` mode has no Liberty model and
 is timed from its SDC.
 
-``make -j2 views`` built every view from the final database of run record-1.2 and read each
-back: ``GDS CHECK PASS`` and ``VIEWS CHECK PASS`` for both netlists and the timing
+``make -j2 views`` built every view from the final database of run record-1.2, the same
+database that the release run rebuilt, and read each back: ``GDS CHECK PASS`` and ``VIEWS CHECK PASS`` for both netlists and the timing
 views. The views are not kept in the repository.
 
 =================  ====================================================================
@@ -387,11 +388,6 @@ Open items
 
 ``signoff/pending`` lists nothing. These are open:
 
-* Release 1.2 is not signed off until its release run, one ``make signoff`` of commit
-  ``d120fca`` in a clean clone with an empty build folder, ends in SIGNOFF PASS under the
-  release bars with every project check passing. The flow repeats exactly at its pinned
-  thread counts, so that run is expected to rebuild record-1.2's database; that has not
-  been shown.
 * Hold at FF is +7.1 ps (``u_return.status_error_count[7]_reg`` to
   ``u_ring.u_core_side.status_hold[128]_reg``), and setup at SS +9.1 ps. A flat timing of
   the chip can read hold inside a block a few picoseconds worse than the block alone, so

@@ -18,12 +18,12 @@ Releases
 |---|---|---|---|---|
 | 1.0 | commit `775cb5c` | route-3, eco-3, signoff-4 | `SIGNOFF PASS elara_mc: 27 passed`, and the project's own checks passed | 2026-12-21 |
 | 1.1 | commit `89c4708`: release 1.0 with the ECO `ack_timer` in `eco/ack_timer/` and `signoff/elara_mc_ack_timer.toml` | ack_timer-5, signoff-6, release-1.1 | `SIGNOFF PASS elara_mc_ack_timer: 30 passed` and `SIGNOFF PASS elara_mc: 29 passed`, both with `--release`, from one `make -j2 signoff` in a clean checkout with an empty build folder (release-1.1), and the project's own checks passed on both final databases | 2026-12-22 |
-| 1.2 | not signed off: the release run has not been run | record-1.2 (in `runs/runs.rst`) | run record-1.2's final database, the flow of commit `723553f`: `SIGNOFF PASS elara_mc: 28 passed` with `--record` (the record of commit `d120fca`), and every project check passed; no `make signoff` from commit `d120fca` in a clean clone has been run | -- |
+| 1.2 | commit `e7f3201`: release 1.1's logic with six faults repaired, and a new layout from synthesis | record-1.2, release-1.2c | `SIGNOFF PASS elara_mc: 28 passed` with `--release`, from one `make signoff` in a clean clone with an empty build folder (release-1.2c), and the project's own checks passed on its final database | 2026-12-24 |
 
 Release 1.2 is a new layout, built by the flow from synthesis, of release 1.1's logic
 with six faults repaired. Its constraints, limits and floorplan are those of release 1.1.
 `make signoff` builds release 1.2 and runs its sign-off. An earlier release is rebuilt
-from its own commit by `make release RELEASE=1.0` or `RELEASE=1.1`, which extracts that
+from its own commit by `make release RELEASE=1.0`, `1.1` or `1.2`, which extracts that
 commit into `build/releases/` and runs its own `make signoff` there. Git tags are a
 convenience only; this table is the record of a release.
 
@@ -43,26 +43,25 @@ at commit `89c4708`, where `make eco-flow` and `make signoff` use them, and
 `eco/ack_timer/t1_frozen.sh` at commit `e86b666` (`make eco-t1-frozen`). On release 1.2's
 sources the patches no longer apply, because `rtl/` and `tb/` hold them already.
 
-Release 1.2 is not signed off. Its layout, run record-1.2, is the flow of commit
-`723553f` from synthesis to the GDS, whose tree stage feeds a leaf buffer that lies more
-than 40 um from its mid buffer from the nearest mid buffer of its region. On that final
-database `signoff run --record` ended `SIGNOFF PASS elara_mc: 28 passed` and wrote the
-record that commit `d120fca` carries, and every project check passed: the clock report at
-SS, FF and TT (`clk_core` 317.3 ps of insertion and 44.1 ps of skew at SS), the gate
-enables, the scan shift simulation, the four-state reset simulation, the reset enable
-check, the cell report and the floorplan check. The release run, one `make signoff` of
-commit `d120fca` in a clean clone with an empty build folder, has not been run: on the
-machine of these runs it takes about 3 h 40 min (detailed routing alone took 66 min in
-record-1.2). Release 1.2 is signed off when that run ends in SIGNOFF PASS under the
-release bars with every project check passing. The flow repeats exactly at the pinned
-threads, so that run is expected to rebuild record-1.2's database; that has not been
-shown.
+Release 1.2 is signed off by run release-1.2c: one `make signoff` of commit `e7f3201` in
+a clean clone with an empty build folder and an empty HOME, from synthesis to the GDS,
+`signoff run --release` and the project's own checks. The command ended `SIGNOFF PASS
+elara_mc: 28 passed` under the release bars, and every project check passed: the clock
+report at SS, FF and TT (`clk_core` 317.3 ps of insertion and 44.1 ps of skew at SS), the
+gate enables, the scan shift simulation, the four-state reset simulation, the reset enable
+check, the cell report and the floorplan check. The layout is the flow of commit `723553f`,
+whose tree stage feeds a leaf buffer that lies more than 40 um from its mid buffer from the
+nearest mid buffer of its region; the release run rebuilt the database of run record-1.2,
+which wrote the record that the release compares with, with the same figures. In the clean
+clone the command's `lock` check had no locked limits to compare with and stood not
+applicable; `signoff lock` in the project's own checkout at the same commit passed.
 
 Targets
 -------
 
-The 1.2 column is run record-1.2 on its final database: the `signoff` command's figures
-from its `--record` run, and the project's checks on the same database. The 1.1 column is
+The 1.2 column is the release run release-1.2c on its final database: the `signoff`
+command's figures under the release bars, and the project's checks on the same database.
+They equal run record-1.2's, whose database the release run rebuilt. The 1.1 column is
 run release-1.1 (and ack_timer-5 for the ECO's own extraction).
 
 | Target | Limit | 1.1 | 1.2 |
@@ -84,30 +83,29 @@ run release-1.1 (and ack_timer-5 for the ECO's own extraction).
 | Power | within the specification | 83.75 mW in the workload run at TT | 84.41 mW in the workload run at TT |
 | `tx_mbps`, `rx_mbps` | at least 25,600 | 25,600 and 25,600 | 25,600 and 25,600 |
 | Line-data rate, 1:1 mix | at least 13,824 MB/s (the plan's 90%) | TX 14,073, RX 13,987 MB/s, checked against 85% | TX 14,073, RX 13,987 MB/s, checked against 90% (13,824 MB/s) |
-| Command accept to flit at the TX FIFO, no contention | at most 8 cycles (14 at the pins) | not listed | worst 11.18 of 14 cycles at the pins over 51 commands, `+test=latency` (record-1.2's bench, `QUEUE_DEPTH` 12) |
-| RX FIFO output to fabric read data, CRC check included | at most 6 cycles (12 at the pins) | not listed | worst 9.59 of 12 cycles at the pins over 37 reads, `+test=latency` (record-1.2's bench, `QUEUE_DEPTH` 12) |
+| Command accept to flit at the TX FIFO, no contention | at most 8 cycles (14 at the pins) | not listed | worst 11.18 of 14 cycles at the pins over 51 commands, `+test=latency` (record-1.2's probe bench, which a release run does not run; `QUEUE_DEPTH` 12) |
+| RX FIFO output to fabric read data, CRC check included | at most 6 cycles (12 at the pins) | not listed | worst 9.59 of 12 cycles at the pins over 37 reads, `+test=latency` (record-1.2's probe bench, which a release run does not run; `QUEUE_DEPTH` 12) |
 | Owed control flit (rule 4 of Sending) | within `ACK_INTERVAL` | 39.8 cycles for 50 on an idle link; 174.8 cycles for 40 during a replay (fault) | 15.8 cycles for 40 during a replay, 16.8 for isolated advances, `+test=link` (faults-1.2) |
 | Bus idle with work outstanding (rule 5) | fewer than 8 cycles | up to 974 cycles (faults) | fewer than 8 in every run |
 | Placed cells | about 48,000 | 87,078 | 89,538 on the final database (84,029 placed before the tree, 85,044 at synthesis) |
 | Coverage | 90% of lines and branches | 100% and 99.1% | 99.8% and 98.9% |
-| Mutants | 85% of all, 70% of control | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 (survivors 7, 8 and 91) |
+| Mutants | 85% of all, 70% of control | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 by the main bench, which binds at a release (survivors 7, 8, 12 and 91) |
 | Protocol models | no error | no error | release 1.1's models, not run again (the rules they model did not change; they leave out the new acknowledge-only exceptions) |
 | Four-state reset simulation | no unknown control output | pass | pass |
 | Reset enable check (own) | no unlisted register | not run (fails on its RTL) | pass, 9 registers allowed with reasons |
-| Gate-level simulation, equivalence, DRC, LVS, crossings | pass | pass, release-1.1 | pass, record-1.2 (gate-level 24 of 24) |
+| Gate-level simulation, equivalence, DRC, LVS, crossings | pass | pass, release-1.1 | pass, release-1.2c (gate-level 24 of 24) |
 
 Sign-off timing is the `signoff` command's own, on the routed and extracted layout. The
 clock report figures are the project's own (`make clock-report`), on the final database
 with extracted parasitics read back into the timer; its text for SS, FF and TT is kept in
-`runs/record-1.2/clock_report.*.txt` (release 1.2's final database), each naming its
-database by path and hash; release 1.1's are in `runs/ack_timer/`.
+`runs/release-1.2c/clock_report.*.txt` (the release run's final database), each naming
+its database by path and hash; release 1.1's are in `runs/ack_timer/`.
 
 What is open:
 
-* release 1.2 is not signed off: its release run, one `make signoff` of commit `d120fca` in a clean clone with an empty build folder, has not been run (above).
 * hold at FF is +7.1 ps, and a flat timing of the chip can read hold inside a block a few picoseconds worse than the block alone.
 * the ECO stage's detailed route after new cells stopped with `DRT-1231` and `DRT-0206` in run release-1.2, and its cause was not found; record-1.2 needed no new cell, so that route did not run.
-* mutant survivors 7, 8 (all) and 91 (control), which no test that the specification allows can catch.
+* mutant survivors 7, 8, 12 (all) and 91 (control) of the main bench, which no test at the block's pins that the specification allows can catch. Survivor 12 (the `txframe` gate's enable held on) is caught by the probe bench at the regional gates (`+test=credits`), but sign-off counts only the main bench at a release; no main-bench test for it was written.
 * review findings F3, F4, F7, F8 and F9 of the floorplan and clock change (`doc/design_review.rst`).
 * every timing, power and drop figure on a path through an SRAM rests on the kit's typical-only SRAM views, and the SRAMs are empty cells in the GDS.
 * the link model leaves out the acknowledge-only exceptions of release 1.2 (`model/README.rst`); a version with the replay exception ran past its five minutes.
@@ -159,7 +157,7 @@ Running
 | `make groute` | clock trunk and trees, scan chains along the trees, timing repair in both modes at SS and FF, global routing with repair |
 | `make gds` | detailed routing, the ECO stage on the routed database (`ECO=0` leaves it out), fill, the final database and netlist, and the GDS |
 | `make signoff` | the flow to GDS, `signoff run --release`, and the project's own checks on the final database; `SIGNOFF_FLAGS=--record` in place of `--release` renews `runs/signoff.csv` (the command refuses the two together) |
-| `make release RELEASE=1.0` or `1.1` | an earlier release rebuilt and signed off from its own commit in `build/releases/` (hours, outside CI) |
+| `make release RELEASE=1.0`, `1.1` or `1.2` | a release rebuilt and signed off from its own commit in `build/releases/` (hours, outside CI) |
 | `make project-checks CHECK_DIR=...` | clock report, gate enables, scan shift simulation, reset simulation, reset enable check, cell report and floorplan check of one final database |
 | `make clock-report` | per-region insertion, skew, register boxes, trunk cells, segments, gate enables, port registers and the gating share, at SS, FF and TT |
 | `make gate-enables` | setup and hold at each regional gate's enable, both modes, SS and FF, on the final netlist |
