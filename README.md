@@ -98,8 +98,9 @@ run release-1.1 (and ack_timer-5 for the ECO's own extraction).
 Sign-off timing is the `signoff` command's own, on the routed and extracted layout. The
 clock report figures are the project's own (`make clock-report`), on the final database
 with extracted parasitics read back into the timer; its text for SS, FF and TT is kept in
-`runs/release-1.2c/clock_report.*.txt` (the release run's final database), each naming
-its database by path and hash; release 1.1's are in `runs/ack_timer/`.
+`runs/record-1.2/clock_report.*.txt`, each naming its database by path and hash; the
+release run's reports on its final database are the same files byte for byte. Release
+1.1's are in `runs/ack_timer/`.
 
 What is open:
 
