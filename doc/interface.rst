@@ -519,10 +519,11 @@ picks at most one queued command, the oldest among those that are *eligible*:
 
 The picked command is written into the next slot of the control flit under construction.
 A write's slot takes its mask and metadata from the staging memory, and its data flit
-follows in the run. Both mask and metadata rows of a write are read ahead of the pick, as
-soon as its beats are staged, no older queued command has its line and one of the two
-fetch buffers is free, the oldest such write first. A buffer is freed when its write is
-picked, so a read can leave ahead of an older staged write that waits for a buffer. A
+follows in the run. Both mask and metadata rows of a write are read ahead of the pick, in
+two consecutive cycles, as soon as its beats are staged, no older queued command has its
+line, one of the two fetch buffers is free and no other write's rows are being read, the
+oldest such write first. A buffer is freed when its write is picked, so a read can leave
+ahead of an older staged write that waits for a buffer or for the rows of other writes. A
 write is eligible only once its read has started. A control flit is handed to framing when
 its three slots are full, or when the transmit path is free and no command was picked in
 the cycle, or when a run must be closed, and only once the staging reads of its write

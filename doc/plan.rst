@@ -216,10 +216,12 @@ Command accept to TX FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write would be the longest case if its slot waited for the two ``u_mask`` reads after
-the pick. We read both rows ahead instead: as soon as a write's beats are staged and no
-older queued command has its line, ingress reads its two ``u_mask`` rows into one of two
-fetch buffers in the packer, and the write becomes eligible once its fetch has started.
-Reads and writes then take the same path.
+the pick. We read both rows ahead instead: as soon as a write's beats are staged, no
+older queued command has its line, one of the two fetch buffers in the packer is free and
+no other write's rows are being read, ingress reads its two ``u_mask`` rows into that
+buffer in two consecutive cycles through the one read port, the oldest such write first,
+and the write becomes eligible once its fetch has started. Reads and writes then take the
+same path.
 
 =====  ================  ==============================================================
 Cycle  Stage             Work
